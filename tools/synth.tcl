@@ -18,8 +18,8 @@ set platform  $env(FLOW_HOME)/platforms/asap7
 set lib_dir   $platform/lib/NLDM
 
 # LVT first, since the first library sets the units. SLVT adds
-# combinational cells only, so every flop stays LVT. The RVT sequential
-# library serves the clock gate that the RTL instantiates.
+# combinational cells only, so every flop stays LVT. The RVT libraries
+# serve the clock gate and the reset bypass gate that the RTL instantiates.
 foreach group {SIMPLE_LVT INVBUF_LVT AO_LVT OA_LVT} {
   read_liberty [glob $lib_dir/asap7sc7p5t_${group}_SS_nldm_*.lib.gz]
 }
@@ -28,6 +28,7 @@ foreach group {SIMPLE_SLVT INVBUF_SLVT AO_SLVT OA_SLVT} {
   read_liberty [glob $lib_dir/asap7sc7p5t_${group}_SS_nldm_*.lib.gz]
 }
 read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+read_liberty [glob $lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_*.lib.gz]
 
 # macros last, in their own units
 read_liberty $lib_dir/fakeram7_256x32.lib
@@ -50,7 +51,7 @@ flow_source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
 
 # Inferred clock gates use the LVT ICG, every other gate stays barred.
-# The RVT gate in the RTL is kept as instantiated.
+# The RVT gates in the RTL are kept as instantiated.
 set gate_cell ICGx1_ASAP7_75t_L
 set_dont_use {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 set_dont_use [get_lib_cells {*_ASAP7_75t_R}]

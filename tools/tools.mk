@@ -31,14 +31,27 @@ BENCH_TOP      ?= coltsfoot_tb
 BENCH_TEST     ?= workload
 BENCH_SEED     ?= 1
 MACRO_MODELS   := sim/fakeram7_256x32.v sim/fakeram_256x64.v
-CELL_MODELS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-SIM = poppy sim --threads $(TOOL_THREADS) --seed $(BENCH_SEED) -Itb --top $(BENCH_TOP)
+XCHECK_LOG     ?= build/xcheck/xcheck.log
 
-.PHONY: bench equiv
+# Files without a timescale take 1ns/1ps, as in the sign-off build. The
+# simulator's own default of 1ns/1ns rounds the bench's 339 ps half
+# period to 0, and the clock then toggles at time 0 without end.
+SIM_RUN = poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --timescale 1ns/1ps
+SIM     = $(SIM_RUN) --seed $(BENCH_SEED) -Itb --top $(BENCH_TOP)
+
+.PHONY: bench xcheck equiv
 
 bench:
-	$(SIM) -v $(CELL_MODELS) $(RTL_FILES) $(MACRO_MODELS) tb/coltsfoot_tb.sv +test=$(BENCH_TEST)
+	$(SIM) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(MACRO_MODELS) tb/coltsfoot_tb.sv +test=$(BENCH_TEST)
+
+# Four-state run from an unknown state, no random start
+xcheck:
+	@mkdir -p $(dir $(XCHECK_LOG))
+	$(SIM_RUN) --top reset_xcheck_tb $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(MACRO_MODELS) \
+	  tb/reset_xcheck_tb.sv 2>&1 | tee $(XCHECK_LOG)
 
 # ======================================================================
 # Equivalence (eqcheck)
