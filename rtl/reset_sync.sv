@@ -22,7 +22,19 @@ module reset_sync (
     end
   end
 
-  // test mode bypass
-  assign reset_n = test_mode ? reset_pin_n : sync_second;
+  // Test mode bypass. The reset pin reaches only the synchronizer's
+  // clear pins and this kit gate, whose output is held low while
+  // test_mode is low, so no later gate can merge the pin into other
+  // logic. The pin clears sync_second at once, so the OR below equals
+  // the pin whenever test_mode is high.
+  logic bypass;
+
+  AND2x2_ASAP7_75t_R bypass_gate (
+    .Y (bypass),
+    .A (test_mode),
+    .B (reset_pin_n)
+  );
+
+  assign reset_n = sync_second | bypass;
 
 endmodule
