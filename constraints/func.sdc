@@ -53,6 +53,10 @@ set_load 5.0 [all_outputs]
 # enable and every scan flop loads its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_in reaches only the scan inputs that scan_en deselects, so its
+# value has no effect, and the integration holds it low in operation.
+set_case_analysis 0 [get_ports scan_in*]
+
 # test_mode is low in operation, so the reset synchronizers, not the
 # reset pins, drive both reset trees.
 set_case_analysis 0 [get_ports test_mode]
@@ -78,11 +82,9 @@ set_input_delay  {*}$core_arrival -min 0   [get_ports report_tready]
 set_output_delay {*}$core_arrival -max 340 $report_outputs
 set_output_delay {*}$core_arrival -min 0   $report_outputs
 
-# The scan ports carry nothing while scan_en is low and are timed on clk
-# alone. A chain that began or ended on a pclk flop would be timed across
-# the two unrelated periods here, so every chain starts and ends in clk.
-set_input_delay  {*}$core_arrival -max 0 [get_ports scan_in*]
-set_input_delay  {*}$core_arrival -min 0 [get_ports scan_in*]
+# scan_out is held low by its gate while scan_en is low, and is timed on
+# clk alone. Every chain starts and ends in clk, so that no pclk flop
+# meets a port of the other clock here.
 set_output_delay {*}$core_arrival -max 0 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
 
