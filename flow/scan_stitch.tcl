@@ -143,8 +143,9 @@ proc port_net {block name} {
   return $net
 }
 
-set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
-set and_master   [$db findMaster AND2x2_ASAP7_75t_L]
+set latch_master  [$db findMaster DLLx1_ASAP7_75t_L]
+set and_master    [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set latches 0
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -204,11 +205,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $out_net
+  set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $gate_net
   set box [$previous_flop getBBox]
   $gate setLocation [$box xMin] [$box yMin]
   $gate setPlacementStatus PLACED
   $gate setDoNotTouch 1
+
+  # Port buffer. buffer_ports passes over outputs that case analysis
+  # holds constant, as scan_en does to this gate in functional mode.
+  set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect $gate_net
+  [$port_buffer findITerm Y] connect $out_net
+  $port_buffer setLocation [$box xMin] [$box yMin]
+  $port_buffer setPlacementStatus PLACED
+  $port_buffer setDoNotTouch 1
 
   puts "scan chain $chain: [llength $members] flops, from [[lindex $members 0 0] getName] to [$previous_flop getName]"
 }

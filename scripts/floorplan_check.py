@@ -222,6 +222,20 @@ def trace_clock(design, outputs, net):
     return None
 
 
+def reaches_port(design, net, port):
+    """True when a net reaches a port, through port buffers."""
+    for _ in range(4):
+        members = design.nets.get(net, [])
+        if any(owner == "PIN" and pin == port for owner, pin in members):
+            return True
+        buffers = [owner for owner, pin in members
+                   if owner != "PIN" and pin == "A" and design.components[owner][0].startswith("BUF")]
+        if len(buffers) != 1:
+            return False
+        net = design.pin_nets[buffers[0]].get("Y")
+    return False
+
+
 def next_scan_step(design, net, chain):
     """Next SI pin, lockup latch or output gate behind a net, through buffers
     and inverters."""
@@ -237,10 +251,9 @@ def next_scan_step(design, net, chain):
                     found.append((owner, "flop"))
                 elif master.startswith("DLL") and pin == "D":
                     found.append((owner, "lockup"))
-                elif master.startswith("AND2"):
-                    out = design.pin_nets[owner].get("Y")
-                    if any(o == "PIN" and p == "scan_out[%d]" % chain for o, p in design.nets.get(out, [])):
-                        found.append((owner, "end"))
+                elif master.startswith("AND2") and reaches_port(design, design.pin_nets[owner].get("Y"),
+                                                                "scan_out[%d]" % chain):
+                    found.append((owner, "end"))
                 elif master.startswith(("BUF", "HB", "INV")) and pin == "A":
                     following.append(design.pin_nets[owner].get("Y"))
         if found:
