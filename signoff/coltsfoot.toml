@@ -37,6 +37,55 @@ name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# Each rail is fed at the chip's supply bumps over the block (43.2 um
+# array, VDD and VSS in a checkerboard, 16 um pads), at points on the
+# bump's own M9 strap under its pad.
+[power]
+# bump feed points, written by scripts/bump_sources.py
+sources.VDD = [
+  ["M9", 8.280, 3.960], ["M9", 8.280, 7.560], ["M9", 8.280, 11.160],
+  ["M9", 8.280, 14.760], ["M9", 8.280, 86.760], ["M9", 8.280, 90.360],
+  ["M9", 8.280, 93.960], ["M9", 8.280, 97.560], ["M9", 8.280, 101.160],
+  ["M9", 51.480, 43.560], ["M9", 51.480, 47.160], ["M9", 51.480, 50.760],
+  ["M9", 51.480, 54.360], ["M9", 51.480, 57.960], ["M9", 51.480, 129.960],
+  ["M9", 51.480, 133.560], ["M9", 51.480, 137.160], ["M9", 51.480, 140.760],
+  ["M9", 94.680, 3.960], ["M9", 94.680, 7.560], ["M9", 94.680, 11.160],
+  ["M9", 94.680, 14.760], ["M9", 94.680, 86.760], ["M9", 94.680, 90.360],
+  ["M9", 94.680, 93.960], ["M9", 94.680, 97.560], ["M9", 94.680, 101.160],
+  ["M9", 137.880, 43.560], ["M9", 137.880, 47.160], ["M9", 137.880, 50.760],
+  ["M9", 137.880, 54.360], ["M9", 137.880, 57.960], ["M9", 137.880, 129.960],
+  ["M9", 137.880, 133.560], ["M9", 137.880, 137.160], ["M9", 137.880, 140.760],
+  ["M9", 181.080, 86.760], ["M9", 181.080, 90.360], ["M9", 181.080, 93.960],
+  ["M9", 181.080, 97.560], ["M9", 181.080, 101.160], ["M9", 224.280, 129.960],
+  ["M9", 224.280, 133.560], ["M9", 224.280, 137.160], ["M9", 224.280, 140.760],
+  ["M9", 267.480, 86.760], ["M9", 267.480, 90.360], ["M9", 267.480, 93.960],
+  ["M9", 267.480, 97.560], ["M9", 267.480, 101.160],
+]
+sources.VSS = [
+  ["M9", 5.080, 43.560], ["M9", 5.080, 47.160], ["M9", 5.080, 50.760],
+  ["M9", 5.080, 54.360], ["M9", 5.080, 57.960], ["M9", 5.080, 129.960],
+  ["M9", 5.080, 133.560], ["M9", 5.080, 137.160], ["M9", 5.080, 140.760],
+  ["M9", 48.280, 3.960], ["M9", 48.280, 7.560], ["M9", 48.280, 11.160],
+  ["M9", 48.280, 14.760], ["M9", 48.280, 86.760], ["M9", 48.280, 90.360],
+  ["M9", 48.280, 93.960], ["M9", 48.280, 97.560], ["M9", 48.280, 101.160],
+  ["M9", 91.480, 43.560], ["M9", 91.480, 47.160], ["M9", 91.480, 50.760],
+  ["M9", 91.480, 54.360], ["M9", 91.480, 57.960], ["M9", 91.480, 129.960],
+  ["M9", 91.480, 133.560], ["M9", 91.480, 137.160], ["M9", 91.480, 140.760],
+  ["M9", 134.680, 3.960], ["M9", 134.680, 7.560], ["M9", 134.680, 11.160],
+  ["M9", 134.680, 14.760], ["M9", 134.680, 86.760], ["M9", 134.680, 90.360],
+  ["M9", 134.680, 93.960], ["M9", 134.680, 97.560], ["M9", 134.680, 101.160],
+  ["M9", 177.880, 129.960], ["M9", 177.880, 133.560], ["M9", 177.880, 137.160],
+  ["M9", 177.880, 140.760], ["M9", 221.080, 86.760], ["M9", 221.080, 90.360],
+  ["M9", 221.080, 93.960], ["M9", 221.080, 97.560], ["M9", 221.080, 101.160],
+  ["M9", 264.280, 129.960], ["M9", 264.280, 133.560], ["M9", 264.280, 137.160],
+  ["M9", 264.280, 140.760],
+]
+# end of bump feed points
+
+# ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
 
