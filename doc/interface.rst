@@ -91,6 +91,9 @@ Every hit leaves as one hit beat, and every occasion ends with one summary
 beat, the only beat with ``report_tlast`` set. The first beat after a
 ``rst_n`` reset is a summary beat with the RESET flag, so that a packet cut
 short by the reset is closed. Bit 63 tells the two kinds apart.
+``report_tdata`` and ``report_tlast`` are defined only while
+``report_tvalid`` is high, and can be unknown in simulation before the
+first beat.
 
 The fields of a hit beat are listed below.
 
@@ -296,6 +299,11 @@ takes several ``pclk`` cycles of wait states. While ``rst_n`` is asserted,
 and until the ``pclk`` side has seen its release, every access to a
 register in the ``clk`` domain completes with PSLVERR, without waiting, and
 a read of it returns 0. IRQ_ENABLE can always be accessed.
+
+The bridge leaves its own reset two ``pclk`` cycles after ``presetn`` is
+released. An access whose setup phase falls in the first of those cycles
+is decided in its access phase instead and takes one wait state. Every
+later access follows the rules above.
 
 3.2 Register map
 ----------------
