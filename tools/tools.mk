@@ -23,6 +23,10 @@ $(NETLIST): tools/synth.tcl constraints/func.sdc
 
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# The tree builder spends skew on timing unless it is bounded. 30 ps is
+# the sign-off bound on port registers against the mean arrival.
+CTS_ARGS += -max_skew 30
+
 # ======================================================================
 # Simulation (poppy)
 # ======================================================================
