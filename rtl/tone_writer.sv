@@ -49,16 +49,20 @@ module tone_writer (
   logic       ready;
   logic       ready_next;
   logic [1:0] clear_full;
+  logic [1:0] half_free_idle;
 
   // A beat can only be taken while ready is high, so the gate follows
-  // ready and never the late tvalid input.
+  // ready and never the late tone inputs. While ready is low no beat is
+  // accepted, and ready rises exactly when a half is free after this
+  // cycle's releases. That term is written without the inputs, since
+  // synthesis kept a path from tone_tlast to the gate through ready_next.
   assign gate_enable = ready
                      | (mode != BETWEEN)
                      | beat_write
                      | beat_complete
                      | (|write_enable)
                      | framing_error
-                     | (ready_next != ready)
+                     | (enable & (|half_free_idle))
                      | (|clear_full)
                      | !reset_n;
 
@@ -101,6 +105,12 @@ module tone_writer (
                    & !(mode == RECEIVE && fill_half == 1'(h))
                    & !(beat_complete && beat_half == 1'(h));
     end
+  end
+
+  // halves free after this cycle's releases, with no beat accepted
+  for (genvar h = 0; h < 2; h++) begin : idle_half
+    assign half_free_idle[h] = !(beat_complete && beat_half == 1'(h))
+                             & !(half_full[h] && !clear_full[h]);
   end
 
   assign receiving       = (mode == BETWEEN) ? (enable & (|half_free)) : ((mode == RECEIVE) & enable);
