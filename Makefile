@@ -43,7 +43,7 @@ all: finish
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FILE) design.json
+$(NETLIST): $(RTL_FILES) constraints/func.sdc design.json
 	@test -n "$(SYNTH)" || { echo "SYNTH is not set: tools/tools.mk is missing"; exit 1; }
 	@mkdir -p $(@D)
 	$(SYNTH)
@@ -52,7 +52,7 @@ $(NETLIST): $(RTL_FILES) $(SDC_FILE) design.json
 # Layout stages
 # ----------------------------------------------------------------------
 
-COMMON      := flow/setup.tcl $(SDC_FILE)
+COMMON      := flow/setup.tcl $(SDC_FILE) constraints/func.sdc
 COMMON_VARS := PLATFORM_DIR VT_TAGS THREADS SIGNAL_LAYERS CLOCK_LAYERS
 
 FLOORPLAN_VARS := OUTLINE_HEIGHT CORE_MARGIN SITE
@@ -140,11 +140,12 @@ runs/layout.png: $(PNR_DIR)/6_final.odb scripts/layout_picture.py
 
 VIEW_DIR := $(PNR_DIR)/views
 
-# The views' constraints leave out the driving cells, which the timing
-# model would otherwise count into every arc.
+# The views are timed in the functional mode. Their constraints leave out
+# the driving cells, which the timing model would otherwise count into
+# every arc.
 views: $(PNR_DIR)/6_final.odb flow/views.tcl
 	@mkdir -p $(VIEW_DIR)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_DIR)/views.sdc
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEW_DIR)/views.sdc
 	SDC_FILE=$(VIEW_DIR)/views.sdc VIEW_CORNER=ss $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_ss.log 2>&1
 	SDC_FILE=$(VIEW_DIR)/views.sdc VIEW_CORNER=ff $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_ff.log 2>&1
 

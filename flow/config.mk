@@ -9,7 +9,7 @@
 export DESIGN_NAME     = coltsfoot
 export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 export NETLIST        ?= build/synth/coltsfoot.v
-export SDC_FILE       ?= constraints/func.sdc
+export SDC_FILE       ?= constraints/flow.sdc
 export PNR_DIR        ?= build/pnr
 export VT_TAGS         = L R SL
 export THREADS         = 8

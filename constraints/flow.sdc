@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------
+# flow.sdc  Layout constraints, functional mode with scan paths timed
+# ----------------------------------------------------------------------
+
+# The layout is repaired in one mode. The functional constraints hold
+# scan_en and scan_in by case analysis, which would hide every scan path
+# from placement, buffering and hold repair, so they are released here.
+# Sign-off times both modes with their own files.
+source constraints/func.sdc
+
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_in*]
+
+# Scan paths at the core clock. The shift mode's 10 ns clocks leave far
+# more room for setup, and hold does not depend on the period.
+set_input_delay {*}$core_arrival -max 0 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
+
+# scan_en holds one value in each signed-off mode and changes only
+# between shift and capture, so it is not timed in the layout.
+set_false_path -from [get_ports scan_en]
