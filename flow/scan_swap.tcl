@@ -49,7 +49,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ----------------------------------------------------------------------
+# Test enable of the inferred clock gates
+# ----------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates that it infers low,
+# which would stop every register behind them during shift. Each such
+# gate takes scan_en, as the gates of the RTL do.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} continue
+  set drivers [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength $drivers] != 1 || ![string match TIELO* [[[lindex $drivers 0] getMaster] getName]]} {
+    error "clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor a tie"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [lindex $drivers 0]
+    odb::dbNet_destroy $net
+  }
+  incr opened
+}
+
 puts "scan swap: $swapped flip-flops swapped, [llength $kept] sequential cells kept"
+puts "scan swap: $opened inferred clock gates take scan_en"
 foreach entry $kept {
   puts "scan swap: kept $entry"
 }

@@ -236,6 +236,24 @@ def reaches_port(design, net, port):
     return False
 
 
+def driven_by_port(design, outputs, net, port):
+    """True when a net follows a port, through buffers and pairs of
+    inverters."""
+    inverted = False
+    for _ in range(64):
+        members = design.nets.get(net, [])
+        if any(owner == "PIN" and pin == port for owner, pin in members):
+            return not inverted
+        drivers = [owner for owner, pin in members
+                   if owner != "PIN" and pin in outputs.get(design.components[owner][0], ())]
+        if len(drivers) != 1 or not design.components[drivers[0]][0].startswith(("BUF", "HB", "INV")):
+            return False
+        if design.components[drivers[0]][0].startswith("INV"):
+            inverted = not inverted
+        net = design.pin_nets[drivers[0]].get("A")
+    return False
+
+
 def next_scan_step(design, net, chain):
     """Next SI pin, lockup latch or output gate behind a net, through buffers
     and inverters."""
@@ -411,6 +429,13 @@ def main():
     report.check("scan chains", len(lengths) == chains and not problems and spread <= float(settings["SCAN_BALANCE"]),
                  "%d chains of %d to %d flops (spread %.1f %%) %s"
                  % (len(lengths), min(lengths), max(lengths), 100 * spread, problems[:3]))
+
+    # Clock gates open during shift
+    gates = [name for name, (master, _) in placed.components.items() if master.startswith("ICG")]
+    closed = [name for name in gates
+              if not driven_by_port(placed, outputs, placed.pin_nets[name].get("SE"), "scan_en")]
+    report.check("gate test enables", bool(gates) and not closed,
+                 "%d of %d clock gates without scan_en on SE %s" % (len(closed), len(gates), closed[:3]))
 
     print("%d misses" % report.misses)
     return 1 if report.misses else 0
