@@ -61,7 +61,7 @@ module coltsfoot_tb;
   // ====================================================================
 
   logic        clk           = 1'b0;
-  logic        rst_n         = 1'b1;
+  logic        rst_n         = 1'b0;
   logic [31:0] tone_tdata    = '0;
   logic        tone_tvalid   = 1'b0;
   logic        tone_tready;
@@ -71,7 +71,7 @@ module coltsfoot_tb;
   logic        report_tready = 1'b0;
   logic        report_tlast;
   logic        pclk          = 1'b0;
-  logic        presetn       = 1'b1;
+  logic        presetn       = 1'b0;
   logic [15:0] paddr         = '0;
   logic        psel          = 1'b0;
   logic        penable       = 1'b0;
@@ -1055,14 +1055,6 @@ module coltsfoot_tb;
     reset_seen = 1;
   endtask
 
-  task automatic reset_both();
-    @(posedge pclk);
-    #0.1;
-    assert_apb_reset();
-    assert_core_reset();
-    hold_and_release(1, 1);
-  endtask
-
   task automatic wait_expected(longint limit, string what);
     longint start;
     start = cycle;
@@ -1078,9 +1070,17 @@ module coltsfoot_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Both resets are low from time 0. A level set at time 0 is no edge, so the synchronizers
+  // clear only at the first clk edge, and the reset checks start after it.
+  task automatic power_up_reset();
+    @(negedge clk);
+    assert_apb_reset();
+    assert_core_reset();
+    hold_and_release(1, 1);
+  endtask
+
   task automatic power_on();
-    repeat (4) @(posedge pclk);
-    reset_both();
+    power_up_reset();
     wait_expected(10000, "RESET summary beat after power-on");
   endtask
 
@@ -2164,12 +2164,7 @@ module coltsfoot_tb;
   task automatic test_random_start();
     load_case(case_name);
     watchdog_ns = 4.0e5;
-    repeat (3) @(posedge pclk);
-    @(posedge pclk);
-    #0.1;
-    assert_apb_reset();
-    assert_core_reset();
-    hold_and_release(1, 1);
+    power_up_reset();
     wait_cycles(2);
     if ($isunknown({tone_tready, report_tvalid, report_tlast, pready, pslverr, irq}))
       fail("control output unknown after reset");
