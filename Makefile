@@ -4,6 +4,7 @@
 
 include flow/config.mk
 -include tools/tools.mk
+-include tools/scan_shift.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -ec
@@ -32,7 +33,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place cts route finish eco gds picture views \
-        signoff ci-flow ci check early clean FORCE
+        signoff own-checks loop-report clock-report ci-flow ci check early clean FORCE
 FORCE:
 
 all: finish
@@ -161,9 +162,38 @@ check: $(PNR_DIR)/2_2_place.odb
 early: $(PNR_DIR)/2_2_place.odb
 	signoff run signoff/coltsfoot.toml --early $(PNR_DIR)/2_2_place.def
 
+# The loop report and the clock report read the routed database with the
+# functional constraints, one corner a session.
+loop-report: $(PNR_DIR)/6_final.odb
+	LOOP_SDC=constraints/func.sdc $(PNR) scripts/loop_report.tcl
+
+clock-report: $(PNR_DIR)/6_final.odb
+	for corner in ss ff; do \
+	  SDC_FILE=constraints/func.sdc REPORT_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
+	    > $(PNR_DIR)/logs/clock_report_$$corner.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/clock_report_$$corner.log; exit 1; }; \
+	  head -n 8 $(PNR_DIR)/clock_report_$$corner.txt; \
+	done
+
+# The project's own checks of the targets that sign-off does not
+# measure. A check that misses stops the run unless signoff/pending
+# lists its key (a key without a colon).
+define own_check
+	@echo "== $(1)"
+	@$(2) || { grep -q '^$(1) ' signoff/pending && echo "$(1): miss listed in signoff/pending"; }
+endef
+
+own-checks: $(PNR_DIR)/6_final.odb
+	$(call own_check,floorplan,$(FLOORPLAN_CHECK) --placed $(PNR_DIR)/6_final.def)
+	$(call own_check,cells,python3 scripts/count_cells.py $(PNR_DIR)/6_final.v --max-slvt 0.25 --min-gated $(MIN_GATED_SHARE))
+	$(call own_check,clocks,$(MAKE) -s clock-report)
+	$(call own_check,loops,$(MAKE) -s loop-report)
+	$(call own_check,scan,$(MAKE) -s scan-shift)
+	$(call own_check,xcheck,$(MAKE) -s xcheck)
+	$(call own_check,bumps,python3 scripts/bump_sources.py --def $(PNR_DIR)/6_final.def --config signoff/coltsfoot.toml --check)
+
 signoff: gds views
 	signoff run signoff/coltsfoot.toml
-	$(FLOORPLAN_CHECK) --placed $(PNR_DIR)/6_final.def
+	$(MAKE) own-checks
 
 ci-flow: $(PNR_DIR)/6_final.odb
 	$(FLOORPLAN_CHECK) --placed $(PNR_DIR)/6_final.def

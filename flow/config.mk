@@ -56,6 +56,10 @@ export GRID_TOP_PITCH  = 21.6
 export SCAN_CHAINS     = 16
 export SCAN_BALANCE    = 0.05
 
+# Clock gating throughout, read as this share of the flip-flops behind
+# a gate at the least
+export MIN_GATED_SHARE = 0.95
+
 # ----------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------
@@ -77,6 +81,10 @@ export SRAM_CLOCK_GATE      = ICGx4_ASAP7_75t_L
 # The router's own bound on skew is added to CTS_ARGS where its tools
 # are named.
 export CTS_ARGS            ?=
+
+# The tree is bounded to 30 ps. The clock report reads the routed
+# arrivals with the 5% late derate, and allows 5 ps more for it.
+export CLOCK_SKEW_BOUND     = 35
 
 # ----------------------------------------------------------------------
 # Routing
