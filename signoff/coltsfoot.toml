@@ -111,12 +111,6 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "reset pins, asserted asynchronously and released through a reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers during scan shift"
-
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
