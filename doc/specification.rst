@@ -347,8 +347,18 @@ the notch corner.
 
 Rails on M1 and M2 follow the rows. Straps on M5 and M6 cover the logic,
 straps on M7 tie them upward, and straps on M8 and M9 carry the chip grid
-across the L. The supply pins are on M9, and the IR analysis feeds each
-rail at those pins. The budget is derived in the following table.
+across the L. M8 and M9 hold no signal, so their straps are 2 um wide,
+the layers' widest, in VDD and VSS pairs every 7.2 um. The supply pins
+are the M9 straps.
+
+The chip feeds the block from an array of supply bumps at a pitch of
+43.2 um in both directions, VDD and VSS in a checkerboard, each bump on a
+16 um pad. The block is placed so that the bump columns fall on the
+centres of every sixth M9 strap pair, and the bump rows lie half a pitch
+above and below the notch's upper edge. The IR analysis feeds each rail
+at points on its own M9 straps under each of its pads
+(``scripts/bump_sources.py`` writes them into the sign-off
+configuration). The budget is derived in the following table.
 
 ================================================ ================
 figure                                           value
@@ -356,13 +366,13 @@ figure                                           value
 limit, per rail                                  3%
 supply at the typical corner                     0.7 V
 drop allowed, per rail                           21 mV
-current (estimate, section 7)                    230 mA
-grid resistance allowed, M9 pins to any cell     about 91 mOhm
+bumps over the L, per rail                       10
 ================================================ ================
 
-The 3% is shared with the levels above the block, whose drops add. The
-share taken by the block is stated in the Coltsfoot-CLI integration
-notes, section 5.
+With M8 and M9 straps every 21.6 um, the drop reached 3.7% on VDD at a
+tone macro (run W3). At 7.2 um it is 1.6% (run W4). The 3% is shared with
+the levels above the block, whose drops add. The share taken by the block
+is stated in the Coltsfoot-CLI integration notes, section 5.
 
 6.6 Stage budget
 ----------------

@@ -46,8 +46,11 @@ export PIN_LAYER_VER   = M5
 # Power grid
 # ----------------------------------------------------------------------
 
+# M8 and M9 carry the grid alone, so their 2 um straps (the layers'
+# widest) repeat every 7.2 um. At 21.6 um the drop from the bumps was
+# 3.7% on VDD at a tone macro.
 export GRID_M7_PITCH   = 10.8
-export GRID_TOP_PITCH  = 21.6
+export GRID_TOP_PITCH  = 7.2
 
 # ----------------------------------------------------------------------
 # Scan

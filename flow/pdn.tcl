@@ -26,8 +26,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(GRID_M7_PITCH)  -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch $::env(GRID_TOP_PITCH) -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch $::env(GRID_TOP_PITCH) -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.600 -pitch $::env(GRID_TOP_PITCH) -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.600 -pitch $::env(GRID_TOP_PITCH) -offset 1.6
 
 # pdngen's default via arrays above M6 break the cut spacing rules, so
 # the upper connections get their own cut pitch.

@@ -64,7 +64,7 @@ def read_straps(path):
 def bump_array(corners, straps):
     """Bump centres over the block on a square grid, VDD and VSS in a
     checkerboard. Columns sit between a VDD and a VSS strap of one pair,
-    so that each pad covers one strap of either rail."""
+    so that each pad covers straps of either rail."""
     width = max(x for x, _ in corners)
     height = max(y for _, y in corners)
     vdd = sorted((xl + xh) / 2 for xl, _, xh, _ in straps["VDD"])
@@ -93,19 +93,20 @@ def inside(corners, x, y):
 
 
 def feed_points(bumps, straps):
-    """Points on the bump's own rail under its pad, one every POINT_STEP."""
+    """Points on the bump's own rail under its pad, one every POINT_STEP
+    along each of its rail's straps that the pad covers whole."""
     points = []
     for net, x, y in bumps:
-        under = [box for box in straps[net] if box[0] < x + BUMP_PAD / 2 and box[2] > x - BUMP_PAD / 2]
-        if len(under) != 1:
-            raise Fault("bump %s at (%.2f, %.2f) covers %d straps of its rail" % (net, x, y, len(under)))
-        xl, yl, xh, yh = under[0]
-        centre = round((xl + xh) / 2, 3)
+        under = [box for box in straps[net] if box[0] >= x - BUMP_PAD / 2 and box[2] <= x + BUMP_PAD / 2]
+        if not under:
+            raise Fault("bump %s at (%.2f, %.2f) covers no strap of its rail" % (net, x, y))
         steps = int(BUMP_PAD / 2 // POINT_STEP)
-        for k in range(-steps, steps + 1):
-            point_y = round(y + k * POINT_STEP, 3)
-            if yl < point_y < yh:
-                points.append((net, centre, point_y))
+        for xl, yl, xh, yh in under:
+            centre = round((xl + xh) / 2, 3)
+            for k in range(-steps, steps + 1):
+                point_y = round(y + k * POINT_STEP, 3)
+                if yl < point_y < yh:
+                    points.append((net, centre, point_y))
     return points
 
 

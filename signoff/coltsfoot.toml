@@ -46,42 +46,67 @@ model = ["sim/fakeram_256x64.v"]
 [power]
 # bump feed points, written by scripts/bump_sources.py
 sources.VDD = [
-  ["M9", 8.280, 3.960], ["M9", 8.280, 7.560], ["M9", 8.280, 11.160],
-  ["M9", 8.280, 14.760], ["M9", 8.280, 86.760], ["M9", 8.280, 90.360],
-  ["M9", 8.280, 93.960], ["M9", 8.280, 97.560], ["M9", 8.280, 101.160],
-  ["M9", 51.480, 43.560], ["M9", 51.480, 47.160], ["M9", 51.480, 50.760],
-  ["M9", 51.480, 54.360], ["M9", 51.480, 57.960], ["M9", 51.480, 129.960],
-  ["M9", 51.480, 133.560], ["M9", 51.480, 137.160], ["M9", 51.480, 140.760],
-  ["M9", 94.680, 3.960], ["M9", 94.680, 7.560], ["M9", 94.680, 11.160],
-  ["M9", 94.680, 14.760], ["M9", 94.680, 86.760], ["M9", 94.680, 90.360],
-  ["M9", 94.680, 93.960], ["M9", 94.680, 97.560], ["M9", 94.680, 101.160],
-  ["M9", 137.880, 43.560], ["M9", 137.880, 47.160], ["M9", 137.880, 50.760],
-  ["M9", 137.880, 54.360], ["M9", 137.880, 57.960], ["M9", 137.880, 129.960],
-  ["M9", 137.880, 133.560], ["M9", 137.880, 137.160], ["M9", 137.880, 140.760],
-  ["M9", 181.080, 86.760], ["M9", 181.080, 90.360], ["M9", 181.080, 93.960],
-  ["M9", 181.080, 97.560], ["M9", 181.080, 101.160], ["M9", 224.280, 129.960],
-  ["M9", 224.280, 133.560], ["M9", 224.280, 137.160], ["M9", 224.280, 140.760],
-  ["M9", 267.480, 86.760], ["M9", 267.480, 90.360], ["M9", 267.480, 93.960],
-  ["M9", 267.480, 97.560], ["M9", 267.480, 101.160],
+  ["M9", 27.880, 3.960], ["M9", 27.880, 7.560], ["M9", 27.880, 11.160],
+  ["M9", 27.880, 14.760], ["M9", 20.680, 3.960], ["M9", 20.680, 7.560],
+  ["M9", 20.680, 11.160], ["M9", 20.680, 14.760], ["M9", 27.880, 86.760],
+  ["M9", 27.880, 90.360], ["M9", 27.880, 93.960], ["M9", 27.880, 97.560],
+  ["M9", 27.880, 101.160], ["M9", 20.680, 86.760], ["M9", 20.680, 90.360],
+  ["M9", 20.680, 93.960], ["M9", 20.680, 97.560], ["M9", 20.680, 101.160],
+  ["M9", 71.080, 43.560], ["M9", 71.080, 47.160], ["M9", 71.080, 50.760],
+  ["M9", 71.080, 54.360], ["M9", 71.080, 57.960], ["M9", 63.880, 43.560],
+  ["M9", 63.880, 47.160], ["M9", 63.880, 50.760], ["M9", 63.880, 54.360],
+  ["M9", 63.880, 57.960], ["M9", 71.080, 129.960], ["M9", 71.080, 133.560],
+  ["M9", 71.080, 137.160], ["M9", 71.080, 140.760], ["M9", 63.880, 129.960],
+  ["M9", 63.880, 133.560], ["M9", 63.880, 137.160], ["M9", 63.880, 140.760],
+  ["M9", 114.280, 3.960], ["M9", 114.280, 7.560], ["M9", 114.280, 11.160],
+  ["M9", 114.280, 14.760], ["M9", 107.080, 3.960], ["M9", 107.080, 7.560],
+  ["M9", 107.080, 11.160], ["M9", 107.080, 14.760], ["M9", 114.280, 86.760],
+  ["M9", 114.280, 90.360], ["M9", 114.280, 93.960], ["M9", 114.280, 97.560],
+  ["M9", 114.280, 101.160], ["M9", 107.080, 86.760], ["M9", 107.080, 90.360],
+  ["M9", 107.080, 93.960], ["M9", 107.080, 97.560], ["M9", 107.080, 101.160],
+  ["M9", 157.480, 129.960], ["M9", 157.480, 133.560], ["M9", 157.480, 137.160],
+  ["M9", 157.480, 140.760], ["M9", 150.280, 129.960], ["M9", 150.280, 133.560],
+  ["M9", 150.280, 137.160], ["M9", 150.280, 140.760], ["M9", 200.680, 86.760],
+  ["M9", 200.680, 90.360], ["M9", 200.680, 93.960], ["M9", 200.680, 97.560],
+  ["M9", 200.680, 101.160], ["M9", 193.480, 86.760], ["M9", 193.480, 90.360],
+  ["M9", 193.480, 93.960], ["M9", 193.480, 97.560], ["M9", 193.480, 101.160],
+  ["M9", 243.880, 129.960], ["M9", 243.880, 133.560], ["M9", 243.880, 137.160],
+  ["M9", 243.880, 140.760], ["M9", 236.680, 129.960], ["M9", 236.680, 133.560],
+  ["M9", 236.680, 137.160], ["M9", 236.680, 140.760], ["M9", 287.080, 86.760],
+  ["M9", 287.080, 90.360], ["M9", 287.080, 93.960], ["M9", 287.080, 97.560],
+  ["M9", 287.080, 101.160], ["M9", 279.880, 86.760], ["M9", 279.880, 90.360],
+  ["M9", 279.880, 93.960], ["M9", 279.880, 97.560], ["M9", 279.880, 101.160],
 ]
 sources.VSS = [
-  ["M9", 5.080, 43.560], ["M9", 5.080, 47.160], ["M9", 5.080, 50.760],
-  ["M9", 5.080, 54.360], ["M9", 5.080, 57.960], ["M9", 5.080, 129.960],
-  ["M9", 5.080, 133.560], ["M9", 5.080, 137.160], ["M9", 5.080, 140.760],
-  ["M9", 48.280, 3.960], ["M9", 48.280, 7.560], ["M9", 48.280, 11.160],
-  ["M9", 48.280, 14.760], ["M9", 48.280, 86.760], ["M9", 48.280, 90.360],
-  ["M9", 48.280, 93.960], ["M9", 48.280, 97.560], ["M9", 48.280, 101.160],
-  ["M9", 91.480, 43.560], ["M9", 91.480, 47.160], ["M9", 91.480, 50.760],
-  ["M9", 91.480, 54.360], ["M9", 91.480, 57.960], ["M9", 91.480, 129.960],
-  ["M9", 91.480, 133.560], ["M9", 91.480, 137.160], ["M9", 91.480, 140.760],
-  ["M9", 134.680, 3.960], ["M9", 134.680, 7.560], ["M9", 134.680, 11.160],
-  ["M9", 134.680, 14.760], ["M9", 134.680, 86.760], ["M9", 134.680, 90.360],
-  ["M9", 134.680, 93.960], ["M9", 134.680, 97.560], ["M9", 134.680, 101.160],
-  ["M9", 177.880, 129.960], ["M9", 177.880, 133.560], ["M9", 177.880, 137.160],
-  ["M9", 177.880, 140.760], ["M9", 221.080, 86.760], ["M9", 221.080, 90.360],
-  ["M9", 221.080, 93.960], ["M9", 221.080, 97.560], ["M9", 221.080, 101.160],
-  ["M9", 264.280, 129.960], ["M9", 264.280, 133.560], ["M9", 264.280, 137.160],
-  ["M9", 264.280, 140.760],
+  ["M9", 31.480, 43.560], ["M9", 31.480, 47.160], ["M9", 31.480, 50.760],
+  ["M9", 31.480, 54.360], ["M9", 31.480, 57.960], ["M9", 24.280, 43.560],
+  ["M9", 24.280, 47.160], ["M9", 24.280, 50.760], ["M9", 24.280, 54.360],
+  ["M9", 24.280, 57.960], ["M9", 31.480, 129.960], ["M9", 31.480, 133.560],
+  ["M9", 31.480, 137.160], ["M9", 31.480, 140.760], ["M9", 24.280, 129.960],
+  ["M9", 24.280, 133.560], ["M9", 24.280, 137.160], ["M9", 24.280, 140.760],
+  ["M9", 74.680, 3.960], ["M9", 74.680, 7.560], ["M9", 74.680, 11.160],
+  ["M9", 74.680, 14.760], ["M9", 67.480, 3.960], ["M9", 67.480, 7.560],
+  ["M9", 67.480, 11.160], ["M9", 67.480, 14.760], ["M9", 74.680, 86.760],
+  ["M9", 74.680, 90.360], ["M9", 74.680, 93.960], ["M9", 74.680, 97.560],
+  ["M9", 74.680, 101.160], ["M9", 67.480, 86.760], ["M9", 67.480, 90.360],
+  ["M9", 67.480, 93.960], ["M9", 67.480, 97.560], ["M9", 67.480, 101.160],
+  ["M9", 117.880, 43.560], ["M9", 117.880, 47.160], ["M9", 117.880, 50.760],
+  ["M9", 117.880, 54.360], ["M9", 117.880, 57.960], ["M9", 110.680, 43.560],
+  ["M9", 110.680, 47.160], ["M9", 110.680, 50.760], ["M9", 110.680, 54.360],
+  ["M9", 110.680, 57.960], ["M9", 117.880, 129.960], ["M9", 117.880, 133.560],
+  ["M9", 117.880, 137.160], ["M9", 117.880, 140.760], ["M9", 110.680, 129.960],
+  ["M9", 110.680, 133.560], ["M9", 110.680, 137.160], ["M9", 110.680, 140.760],
+  ["M9", 161.080, 86.760], ["M9", 161.080, 90.360], ["M9", 161.080, 93.960],
+  ["M9", 161.080, 97.560], ["M9", 161.080, 101.160], ["M9", 153.880, 86.760],
+  ["M9", 153.880, 90.360], ["M9", 153.880, 93.960], ["M9", 153.880, 97.560],
+  ["M9", 153.880, 101.160], ["M9", 204.280, 129.960], ["M9", 204.280, 133.560],
+  ["M9", 204.280, 137.160], ["M9", 204.280, 140.760], ["M9", 197.080, 129.960],
+  ["M9", 197.080, 133.560], ["M9", 197.080, 137.160], ["M9", 197.080, 140.760],
+  ["M9", 247.480, 86.760], ["M9", 247.480, 90.360], ["M9", 247.480, 93.960],
+  ["M9", 247.480, 97.560], ["M9", 247.480, 101.160], ["M9", 240.280, 86.760],
+  ["M9", 240.280, 90.360], ["M9", 240.280, 93.960], ["M9", 240.280, 97.560],
+  ["M9", 240.280, 101.160], ["M9", 283.480, 129.960], ["M9", 283.480, 133.560],
+  ["M9", 283.480, 137.160], ["M9", 283.480, 140.760],
 ]
 # end of bump feed points
 
@@ -136,3 +161,21 @@ names  = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", 
           "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
           "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no writable register field lies above bit 15"
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# The outline fixed at RTL freeze: the L's bounding box of W = 2H and
+# H = 144.72 um, which gives 63% starting utilization
+[[goal]]
+figure = "width_um"
+max    = 289.44
+
+[[goal]]
+figure = "height_um"
+max    = 144.72
+
+[[goal]]
+figure = "die_area_um2"
+max    = 41888.4
