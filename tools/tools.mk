@@ -25,7 +25,10 @@ PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # The tree builder spends skew on timing unless it is bounded. 30 ps is
 # the sign-off bound on port registers against the mean arrival.
+# A recursive make inherits the exported value, so the bound is added once.
+ifeq ($(filter -max_skew,$(CTS_ARGS)),)
 CTS_ARGS += -max_skew 30
+endif
 
 # ======================================================================
 # Simulation (poppy)
@@ -48,8 +51,15 @@ SIM     = $(SIM_RUN) --seed $(BENCH_SEED) -Itb --top $(BENCH_TOP)
 
 .PHONY: bench xcheck equiv
 
+BENCH_LOG      ?= build/bench/bench.log
+
+# The bench ends with BENCH PASS or BENCH FAIL and exits normally either
+# way, so the verdict is read from its last line.
 bench:
-	$(SIM) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(MACRO_MODELS) tb/coltsfoot_tb.sv +test=$(BENCH_TEST)
+	@mkdir -p $(dir $(BENCH_LOG))
+	$(SIM) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(MACRO_MODELS) tb/coltsfoot_tb.sv +test=$(BENCH_TEST) \
+	  2>&1 | tee $(BENCH_LOG)
+	@grep -q '^BENCH PASS' $(BENCH_LOG)
 
 # Four-state run from an unknown state, no random start
 xcheck:
