@@ -46,10 +46,11 @@ global_route -end_incremental
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 detailed_route \
   -output_drc $::env(PNR_DIR)/reports/eco_drc.rpt \
-  -bottom_routing_layer M1 \
-  -top_routing_layer M7
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer
 
 # ----------------------------------------------------------------------
 # Checks and files
