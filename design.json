@@ -66,7 +66,7 @@
       "+test=rewrite",
       "+test=aging",
       "+test=saturation",
-      "+test=close_powers",
+      "+test=close_powers +then=filter_rounding",
       "+test=apb",
       "+test=resets",
       "+test=framing",

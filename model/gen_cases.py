@@ -573,6 +573,147 @@ def close_powers():
         sys.exit("close_powers: no replacement decided by %s" % ", ".join(missing))
 
 
+# Every planned power is below 2^11, so peak codes and FILTERED are exact.
+ROUNDING_GROUPS = 15
+ROUNDING_AMPLITUDE = 32
+
+
+def two_square_sums(limit):
+    """Each n up to limit that is a^2 + b^2, with its most even pair (a, b)."""
+    pairs = {}
+    for a in range(math.isqrt(limit) + 1):
+        for b in range(a + 1):
+            n = a * a + b * b
+            if 0 < n <= limit and (n not in pairs or b > pairs[n][1]):
+                pairs[n] = (a, b)
+    return pairs
+
+
+def filtered(power, peak):
+    step = abs(peak - power) // 4
+    return power + step if peak >= power else power - step
+
+
+def rounding_plan(powers):
+    """Peak powers of groups 0 to 14, which take entries 0 to 14, in five occasions.
+
+    A probed group's peak lies 1 to 3 from its y, and the group before it has
+    just written a y on the other side of that peak. Even groups are probed
+    in occasions 2 and 3, odd groups in 4 and 5, below y and then above it.
+    """
+    def beside(value, sign, group):
+        for delta in sorted((1, 2, 3), key=lambda d: (d - group) % 3):
+            if value + sign * delta in powers:
+                return value + sign * delta
+        return None
+
+    def probed(value, group):
+        return beside(value, -1, group) is not None and beside(value, 1, group) is not None
+
+    groups = range(ROUNDING_GROUPS)
+    level = {}
+    for group in groups:
+        target = 960 + 7 * group if group % 2 == 0 else 880 + 5 * group
+        level[group] = min((n for n in powers if probed(n, group)), key=lambda n: (abs(n - target), n))
+
+    # odd drivers rise above the even probes after them
+    raised = {}
+    rise = {}
+    for group in groups[1::2]:
+        ceiling = beside(level[group + 1], 1, group + 1)
+        rise[group] = max(n for n in powers if filtered(level[group], n) > ceiling
+                          and probed(filtered(level[group], n), group))
+        raised[group] = filtered(level[group], rise[group])
+
+    # even drivers rise above the odd probes after them
+    top = max(powers)
+    if any(filtered(level[group], top) <= beside(raised[group + 1], 1, group + 1) for group in groups[:-1:2]):
+        sys.exit("filter_rounding: an even driver stays below its probe")
+
+    return [
+        [level[group] for group in groups],
+        [beside(level[group], -1, group) if group % 2 == 0 else level[group] for group in groups],
+        [beside(level[group], 1, group) if group % 2 == 0 else rise[group] for group in groups],
+        [beside(raised[group], -1, group) if group % 2 else level[group] for group in groups],
+        [beside(raised[group], 1, group) if group % 2 else top if group + 1 in groups else level[group]
+         for group in groups],
+    ]
+
+
+def rounding_sequences(powers, plan_powers, order):
+    """SI = 1 on a elements and SQ = 1 on b elements of each planned group, all else 0."""
+    words = []
+    for group in range(model.GROUPS):
+        in_phase = [0] * model.TONES
+        quadrature = [0] * model.TONES
+        if group < ROUNDING_GROUPS:
+            a, b = powers[plan_powers[group]]
+            for k in order[group][0][:a]:
+                in_phase[k] = 1
+            for k in order[group][1][:b]:
+                quadrature[k] = 1
+        words += [model.pack_element(in_phase[k], quadrature[k]) for k in range(model.TONES)]
+    return words
+
+
+def rounding_probes(case, beats):
+    """(entry, peak above y) of each update whose y would come out different
+    if trunc((x - y) / 4) took its direction from the y that the hit just
+    before it wrote to another entry."""
+    table = model.AggressorTable()
+    probes = []
+    for occasion, occasion_beats in zip(case.occasions, split_occasions(beats)):
+        table.start_occasion()
+        written = None
+        for beat in occasion_beats[:-1]:
+            key = ((beat >> 56) & 0x3, (beat >> 51) & 0x1F, (beat >> 47) & 0xF)
+            index = table.find(key)
+            peak = model.decode(beat & 0xFFFF)
+            if index is not None and written is not None and written[0] != index:
+                power = table.entries[index].power
+                difference = peak - power
+                wrong = power + ((difference + 3) // 4 if peak < written[1] else difference // 4)
+                if wrong != filtered(power, peak):
+                    probes.append((index, peak > power))
+            table.handle_hit(*key, (beat >> 40) & 0x7F, beat & 0xFFFF)
+            chosen = (beat >> 58) & 0xF
+            written = None if (beat >> 62) & 1 else (chosen, table.entries[chosen].power)
+        table.age_entries([comb for comb in range(model.COMBS) if (occasion[0] >> comb) & 1], case.age_limit)
+    return probes
+
+
+def filter_rounding():
+    case = Case("filter_rounding")
+    generator = random.Random(707)
+    powers = two_square_sums(2047)
+    plan = rounding_plan(powers)
+    order = [(generator.sample(range(model.TONES), model.TONES), generator.sample(range(model.TONES), model.TONES))
+             for _ in range(ROUNDING_GROUPS)]
+    case.add_thresholds([DEFAULT_THRESHOLD] * model.GROUPS)
+
+    # Every tone of comb offset 0 rotates to (1, 0) in bin 0, so a group's
+    # peak power there is (sum SI)^2 + (sum SQ)^2.
+    tones = [(ROUNDING_AMPLITUDE, 0)] * model.TONES
+    for plan_powers in plan:
+        sequence_set = case.add_sequences(rounding_sequences(powers, plan_powers, order))
+        case.add_occasion(0x1, sequence_set, 0, symbol({0: tones}))
+
+    beats, _ = case.write()
+
+    # every group hits at delay 0 alone, back to back in group order
+    planned = [[(group, 0, 0, model.float_code(power)) for group, power in enumerate(plan_powers)]
+               for plan_powers in plan]
+    seen = [[((beat >> 51) & 0x1F, (beat >> 47) & 0xF, (beat >> 40) & 0x7F, beat & 0xFFFF) for beat in occasion[:-1]]
+            for occasion in split_occasions(beats)]
+    if seen != planned:
+        sys.exit("filter_rounding: the hits differ from the plan")
+
+    probes = set(rounding_probes(case, beats))
+    missing = [(entry, "above" if above else "below") for entry in range(1, ROUNDING_GROUPS) for above in (False, True)
+               if (entry, above) not in probes]
+    if missing:
+        sys.exit("filter_rounding: no probe of %s" % missing)
+
 BUILDERS = collections.OrderedDict([
     ("workload", workload),
     ("all_hits", all_hits),
@@ -581,6 +722,7 @@ BUILDERS = collections.OrderedDict([
     ("aging", aging),
     ("saturation", saturation),
     ("close_powers", close_powers),
+    ("filter_rounding", filter_rounding),
 ])
 
 

@@ -120,6 +120,7 @@ module coltsfoot_tb;
 
   string  test_name       = "workload";
   string  case_name       = "";
+  string  then_name       = "";
   int     seed            = 1;
   int     errors          = 0;
   longint cycle           = 0;
@@ -1349,6 +1350,33 @@ module coltsfoot_tb;
       $display("FIGURE cycles_per_comb %0d", cycles_per_comb);
   endtask
 
+  // watchdog share of the case that +then names
+  task automatic then_estimate(output real estimate_ns);
+    estimate_ns = 0.0;
+    if (then_name == "")
+      return;
+    load_case(then_name);
+    estimate_ns = 1.5 * case_estimate_ns();
+  endtask
+
+  // A further case after rst_n alone, which empties the table. Set numbers restart with the case,
+  // so the store is compared word by word and only the words that differ are written.
+  task automatic test_next_case(string name);
+    load_case(name);
+    note($sformatf("rst_n before case %s", name));
+    assert_core_reset();
+    hold_and_release(1, 0);
+    wait_expected(10000, {"RESET summary beat before case ", name});
+    check_core_reset_state({"before case ", name});
+    store_set = -1;
+    write_age_limit(case_age_limit);
+    run_case(0, case_occasions, 0);
+    wait_expected(200000 * case_occasions, {"case ", name});
+    wait_cycles(2000);
+    check_counters(case_irq_bits());
+    check_table({"after case ", name});
+  endtask
+
   // Entries age to 15 under AGE_LIMIT 0 and stay, then go at the next end with AGE_LIMIT 15.
   task automatic age_to_saturation();
     int comb;
@@ -2219,6 +2247,7 @@ module coltsfoot_tb;
       default:                    case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("then=%s", then_name));
     note($sformatf("test %s, case %s, seed %0d", test_name, case_name, seed));
 
     case (test_name)
@@ -2232,8 +2261,17 @@ module coltsfoot_tb;
       "resets":       test_resets();
       "framing":      test_framing();
       "random_start": test_random_start();
-      default:        test_case(case_name, 0, 0);
+      default: begin
+        real then_ns;
+        then_estimate(then_ns);
+        test_case(case_name, 0, 0, then_ns);
+        if (then_name != "")
+          test_next_case(then_name);
+        then_name = "";
+      end
     endcase
+    if (then_name != "")
+      fail({"test ", test_name, " does not take +then"});
     finish_run();
   end
 
