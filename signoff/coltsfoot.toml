@@ -169,13 +169,13 @@ reason = "no writable register field lies above bit 15"
 # The outline fixed at RTL freeze: the L's bounding box of W = 2H and
 # H = 144.72 um, which gives 63% starting utilization
 [[goal]]
-figure = "width_um"
+figure = "die_width_um"
 max    = 289.44
 
 [[goal]]
-figure = "height_um"
+figure = "die_height_um"
 max    = 144.72
 
 [[goal]]
 figure = "die_area_um2"
-max    = 41888.4
+max    = 41887.76
