@@ -204,20 +204,23 @@ ci-flow: $(PNR_DIR)/6_final.odb
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# The function checks, the flow at full size through detailed routing
-# and the ECO stage,
-# the early sign-off on the placed design, and equivalence of the routed
-# netlist with the RTL. Each step stops the run on a failure.
+# The function checks, the four-state reset check, the flow at full
+# size through detailed routing and the ECO stage, the scan shift
+# simulation of the routed netlist, the early sign-off on the placed
+# design, and equivalence of the routed netlist with the RTL. Each step
+# stops the run on a failure.
 CI_SIGNOFF := build/signoff/ci
 
 ci:
 	python3 model/test_model.py
 	python3 model/address_map.py
 	signoff run signoff/coltsfoot.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_SIGNOFF)/function
+	$(MAKE) xcheck
 	$(MAKE) ci-flow
+	$(MAKE) scan-shift
 	signoff run signoff/coltsfoot.toml --early $(PNR_DIR)/2_2_place.def -j 8 --out $(CI_SIGNOFF)/early
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_final.v
-	@echo "7 passed, 0 failed"
+	@echo "9 passed, 0 failed"
 
 clean:
 	rm -rf $(PNR_DIR) build/synth
