@@ -13,8 +13,8 @@ Coltsfoot-CLI design review
 Each fault found in the plan of Coltsfoot-CLI is listed below with the
 case that shows it, its severity, the fix or the reason for none, and the
 test or run that covers it. Bench runs are named as the testbench
-(``tb/coltsfoot_tb.sv``) selects them with ``+test=NAME``. A test or
-script that does not exist yet is marked as planned. Sections cited are
+(``tb/coltsfoot_tb.sv``) selects them with ``+test=NAME``, and runs as
+``runs/runs.rst`` names them. Sections cited are
 those of the Coltsfoot-CLI specification unless the Coltsfoot-CLI
 interface specification is named.
 
@@ -49,8 +49,14 @@ interface specification is named.
      - Every architectural gate is also enabled while its domain's reset
        is asserted, and each reset's minimum length includes the gate's
        latency (section 5.3).
-     - ``random_start`` at the minimum reset length; the four-state
-       simulation of the top after reset is still planned
+     - ``random_start`` at the minimum reset length, and the four-state
+       run of the top from an unknown state (``make xcheck``), in which
+       no control output is unknown after reset. The routed runs found
+       two more faults on resets and clock gates. Synthesis merged the
+       reset bypass into later logic (crossings in W2, fixed in S5), and
+       the inferred clock gates had their test enable tied low, so 5,692
+       flip-flops did not shift (scan shift simulation on L7, fixed in
+       L8)
    * - 3
      - Events crossing to ``pclk`` as toggles. Two framing errors one
        ``clk`` cycle apart flip the toggle twice between two ``pclk``
@@ -123,7 +129,10 @@ interface specification is named.
      - medium
      - The budget is 530 ps and the multipliers are split against it
        (section 6.6).
-     - placed timing at SS of the trial netlists, recorded in ``runs/`` (runs S3, L3, L4)
+     - placed timing at SS of the trial netlists (runs S3, L3, L4), and
+       the routed layout: the loop report on L12 gives +20.0 ps for the
+       accumulator loops and +54.2 ps for the window-maximum loops at SS
+       with OCV, and sign-off W5 meets setup at SS
    * - 10
      - Sign-off adds the SRAM figures of the requirements to each
        macro's Liberty clock-pin power (1.345 pJ an edge, about 4 mW a
@@ -132,14 +141,18 @@ interface specification is named.
      - medium
      - The estimate is 160 mW and 230 mA, and idle macros are
        clock-gated (section 7).
-     - power and ir checks of a whole routed sign-off run (planned; a
-       first run on an older layout passed both, fed at the M9 pins)
+     - power and ir checks of the whole runs W3 and W4, fed at the
+       chip's bumps: 105 mW, of which the macros draw 78.5 mW. With M8
+       and M9 straps every 21.6 um the drop was 3.7% (W3), and every
+       7.2 um it is 1.6% (W4)
    * - 11
      - Four profile macros of 42 um each need 168 um in one column,
        against a left edge of about 136 um.
      - low
      - Two columns of two macros face a shared channel (section 6.3).
-     - ``scripts/floorplan_check.py`` and the layout picture
+     - ``scripts/floorplan_check.py`` (macro orientation, every pin edge
+       facing 5.4 um of logic), the layout picture, and routing of L12
+       with no overflow and no router violation
    * - 12
      - The ceiling of 160,000 cells lets 240,000 synthesized cells pass,
        above the 110,000 that this machine signs off in one level.

@@ -19,10 +19,9 @@ specification, and the structure in the Coltsfoot-CLI specification.
 2. Views
 ========
 
-The views below are built by the Makefile from the routed database of
-the signed-off run. Until that run exists, views built from the best
-routed database carry the same names and the README states that the
-block is not signed off.
+The views below are built by the Makefile (``make views``, ``make gds``)
+from the routed database of layout L12, which passed the whole sign-off
+run W5.
 
 ============== =================================================================
 view           contents
@@ -84,28 +83,34 @@ every port                             both       ``shift``  5 ns
 
 The FFT's registers that face the tone stream must be clocked close to
 the block's mean ``clk`` arrival, which the Liberty views give as the
-insertion delay of ``clk`` (to be measured). Skew between the two
-insertion delays comes out of the 270 ps budget.
+insertion delay of ``clk``. On the routed layout L12 that mean is 291 ps
+at SS and 167 ps at FF, with the registers within 31 ps at SS
+(``make clock-report``). Skew between the two insertion delays comes out
+of the 270 ps budget.
 
 5. Supply and IR drop
 =====================
 
-The supply pins ``VDD`` and ``VSS`` are straps on M9, which run across
-the L and continue the chip grid. The requirements limit the static IR
-drop to 3% per rail and share that limit between the levels of the
-hierarchy, whose drops add. The block's sign-off run feeds each rail at
-its M9 pins and measures the drop from there to the cells against the
-full 3% (21 mV at the typical corner's 0.7 V). The block's share is the
-figure that run measures, and the top's grid must hold its own drop to
-the block's M9 pins within the rest.
+The supply pins ``VDD`` and ``VSS`` are 2 um straps on M9, in pairs every
+7.2 um, which run across the L and continue the chip grid. The block
+assumes the chip's supply bumps on a 43.2 um square array, VDD and VSS in
+a checkerboard, on 16 um pads. The top must place the block so that the
+bump columns fall on the centres of every sixth M9 strap pair and the
+bump rows half a pitch above and below the notch's upper edge, as the
+Coltsfoot-CLI specification, section 6.5, gives them. The block's
+sign-off feeds each rail at those bumps and measures the drop from there
+to the cells against the full 3% (21 mV at the typical corner's 0.7 V).
+The requirements share that limit between the levels of the hierarchy,
+whose drops add. The block's share is the figure below, and the chip's
+package and bumps must hold their own drop within the rest.
 
 ============================================ ====================
 figure                                       value
 ============================================ ====================
 limit for both levels together, per rail     3%
-block's drop, M9 pins to cells               to be measured
-left to the top's grid, per rail             to be measured
-block current at 0.7 V (estimate)            about 230 mA
+block's drop, bumps to cells (run W5)        1.6%
+left to the levels above, per rail           1.4%
+block power at TT, workload (run W5)         105.5 mW
 ============================================ ====================
 
 6. Reset sequencing
@@ -120,7 +125,8 @@ side has seen ``rst_n`` released, every access to a register in the
 until it reads without error. Software then writes the sequences and
 thresholds and sets ENABLE. ``tone_tready`` stays low until then, and the
 first report beat is the RESET summary beat. ``test_mode`` and
-``scan_en`` must be held at 0 in functional operation.
+``scan_en`` must be held at 0 in functional operation, and ``scan_in``
+low, as the functional constraints assume.
 
 7. Scan
 =======
@@ -130,8 +136,11 @@ The block carries 16 scan chains on ``scan_in[15:0]`` and
 100 MHz in the ``shift`` mode. ``test_mode`` bypasses the reset
 synchronizers, so the reset pins control the registers directly during
 test. Chains that pass from one clock to the other hold lockup latches.
-The chain lengths are given with the delivered netlist (to be measured).
-``scan_out`` is 0 in functional operation.
+Chain 0 holds 1,043 flip-flops and one lockup latch, and chains 1 to 15
+hold 1,043 or 1,044 flip-flops each (run L12). Every flip-flop's scan
+output is inverted, so a chain of odd length inverts the pattern. Every
+clock gate is held open while ``scan_en`` is high. ``scan_out`` is 0 in
+functional operation.
 
 8. Routing over the block
 =========================

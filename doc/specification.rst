@@ -278,20 +278,21 @@ The outline is a 2:1 rectangle of width ``W = 2H`` with its lower-right
 quarter (``W/2 x H/2``) left to the receive FFT. The core is therefore an L
 of area ``1.5 H^2``. No rows, cells, wires or straps lie in the notch.
 Utilization counts cells and macros over the L. The sizes below were
-first derived from estimates and are now taken from the trial netlist of
-run S4 in the run records, after scan flip-flops replace the plain ones.
+first derived from estimates and are now taken from the frozen netlist of
+run S6 at the floorplan of run L10, after scan flip-flops replace the
+plain ones.
 The core keeps a margin of 1.08 um inside the die, and ``H`` is a multiple
 of two rows (0.54 um). The outline is fixed at RTL freeze (section 9).
 
 ========================================================= ================
 figure                                                    value
 ========================================================= ================
-cell area after scan (run S4, at the floorplan)           12,226 um^2
+cell area after scan (L10, at the floorplan)              12,261 um^2
 macro area, 12 x 351.12 + 4 x 702.24 um^2                 7,022 um^2
 target starting utilization                               63%
 height ``H``, nearest multiple of 0.54 um                 144.72 um
 core area of the L at that height                         30,483 um^2
-starting utilization, (12,226 + 7,022) / 30,483           63.1%
+starting utilization, (12,261 + 7,022) / 30,483           63.3%
 width ``W``                                               289.44 um
 notch, ``W/2 x H/2``                                      144.72 x 72.36 um
 ========================================================= ================
@@ -404,27 +405,27 @@ same budget. SLVT cells are kept for the paths that need them.
 7. Power and area
 =================
 
-The figures below are first estimates. They size the grid and the
-outline until the first routed run replaces them. The SRAM figures of the
-requirements (3 mW for each ``fakeram7_256x32`` and 5 mW for each
-``fakeram_256x64`` read every cycle) are added by sign-off to each
-macro's own Liberty power. That Liberty power is 1.345 pJ an edge on the
-clock pin, about 4 mW for a macro clocked every cycle, so idle macros are
-clock-gated.
+The estimates below sized the grid and the outline. The measured column
+is taken from the routed layout L12 and its whole sign-off run W5. The
+SRAM figures of the requirements (3 mW for each ``fakeram7_256x32`` and
+5 mW for each ``fakeram_256x64`` read every cycle) are added by sign-off
+to each macro's own Liberty power. That Liberty power is 1.345 pJ an edge
+on the clock pin, about 4 mW for a macro clocked every cycle, so idle
+macros are clock-gated.
 
-============================================================= ===================== =================
+============================================================= ===================== ==========================
 figure                                                        estimate              measured
-============================================================= ===================== =================
-SRAM read power for IR, 12 x 3 mW + 4 x 5 mW                  56 mW                 to be measured
-SRAM clock pins, 8 sequence macros and one tone macro         about 36 mW           to be measured
-logic and clock tree at TT                                    about 65 mW           to be measured
-total at 0.7 V                                                about 160 mW, 230 mA  to be measured
-power density over the L                                      about 5.8 W/mm^2      to be measured
-placed cells at 15 lanes                                      about 80,000          81,414 (run L6)
-SLVT share of cells                                           at most 25%           17.6% (run S4)
-cell area after scan                                          10,500 um^2           12,226 um^2 (S4)
+============================================================= ===================== ==========================
+SRAM power, requirements' figures and Liberty clock pins      56 + about 36 mW      78.5 mW (W5)
+logic and clock tree at TT                                    about 65 mW           27.0 mW (W5)
+total at 0.7 V, workload                                      about 160 mW, 230 mA  105.5 mW, 151 mA (W5)
+power density over the L (31,416 um^2)                        about 5.8 W/mm^2      3.4 W/mm^2 (W5)
+placed cells at 15 lanes                                      about 80,000          82,708 (L12)
+SLVT share of cells                                           at most 25%           17.5% synthesized (S6),
+                                                                                    9.5% routed (L12)
+cell area after scan, at the floorplan                        10,500 um^2           12,261 um^2 (L10)
 macro area                                                    7,022 um^2            7,022 um^2 (LEF)
-============================================================= ===================== =================
+============================================================= ===================== ==========================
 
 The macro timing and power views are typical-only abstracts, so every
 figure that rests on them stays an estimate after measurement too.
@@ -437,8 +438,8 @@ Sign-off is the installed ``signoff`` command, configured in
 limits. Those limits hold the cell ceiling of 160,000 (twice the planned
 count), the periods and uncertainties of the ``func`` and ``shift``
 modes, the port budgets, drivers and loads, the IR limit, the routing
-layers, the SRAM power figures and the throughput goals. The outline joins
-them at RTL freeze as a goal on ``die_area_um2``. The machine signs off
+layers, the SRAM power figures and the throughput goals. The outline
+joined them at RTL freeze as goals in ``signoff/coltsfoot.toml``. The machine signs off
 about 110,000 synthesized cells in one level, and trial synthesis checks
 that before ``LANES`` is set.
 
@@ -457,33 +458,43 @@ cell ceiling                                               sign-off size
 throughput                                                 sign-off goals, from the bench figures
 bench, coverage, mutants, equivalence, crossings           sign-off
 DRC and LVS                                                sign-off
-SLVT share at most 25%                                     the project's scripts
+SLVT share at most 25%                                     ``scripts/count_cells.py``
 utilization, outline, pin sides, macro orientation,        ``scripts/floorplan_check``, in CI
 keep-outs, routing layers in the flow settings
-clock gating throughout                                    the project's scripts
-16 scan chains and a shift simulation through each         the project's scripts
-no control output unknown after reset                      four-state simulation after reset
-loop report                                                the project's timing report
+clock gating throughout (95% of flip-flops gated)          ``scripts/count_cells.py``
+16 scan chains and a shift simulation through each         ``scripts/floorplan_check.py``, ``scripts/scan_shift.py``
+clock insertion delay and skew at registers and macros     ``scripts/clock_report.tcl``
+no control output unknown after reset                      four-state simulation (``tb/reset_xcheck_tb.sv``)
+loop report                                                ``scripts/loop_report.tcl``
+IR feed points at the bumps                                ``scripts/bump_sources.py``
 ========================================================== ==========================================
 
-The loop report groups the 15 accumulator loops and the sweep's
-window-maximum loop. It must show positive setup slack at SS with OCV and
-no timing exception on any of them.
+The loop report groups the 15 accumulator loops and the sweep's 15
+window-maximum loops. It must show positive setup slack at SS with OCV and
+no timing exception on any of them. ``make signoff`` runs the sign-off
+command and then every one of these scripts.
 
 9. RTL freeze
 =============
 
-RTL freeze has not been declared yet. When it is, this section records
-the commit, the synthesized cell count, the cell and macro area, and the
-outline derived from them at 63% utilization. The outline then joins the
-specification's limits and does not grow.
+RTL freeze is declared at commit d97fb34, the last change to ``rtl/``,
+which took the tone inputs out of the tone writer's clock-gate enable
+after run L8. The outline follows from the figures below at 63% starting
+utilization, and is held by the sign-off goals on ``width_um``,
+``height_um`` and ``die_area_um2``. It does not grow. After freeze an RTL
+change needs a reason from a report, a review or a failing test.
 
-================================ ==================
-figure                           value
-================================ ==================
-commit                           to be measured
-synthesized cells                to be measured
-cell area                        to be measured
-macro area                       to be measured
-outline ``W x H``                to be measured
-================================ ==================
+================================================= ======================
+figure                                            value
+================================================= ======================
+commit                                            d97fb34
+synthesized cells (run S6)                        72,208
+synthesized cell area (run S6)                    11,044 um^2
+cell area after scan, at the floorplan (L10)      12,261 um^2
+macro area (LEF)                                  7,022 um^2
+core area of the L at ``H`` = 144.72 um           30,483 um^2
+starting utilization                              63.3%
+outline, bounding box ``W x H``                   289.44 x 144.72 um
+notch ``W/2 x H/2``                               144.72 x 72.36 um
+die area of the L                                 31,416 um^2
+================================================= ======================

@@ -34,6 +34,14 @@ L5    S3, H = 144.72          detailed route -121.2   -215         +8.5   0     
 S4    S3, one rst_n bound     synthesis      +1       0            --     --        --    71,304  11,010
 L6    S4, H = 144.72          detailed route +2.4     0            -2.0   0         0     81,414  13,270
 L6e   L6                      ECO            +2.1     0            +10.7  0         0     83,107  13,394
+S5    reset bypass gate       synthesis      +1       0            --     --        --    72,091  11,068
+L7    S5, scan_out buffers    ECO            +16.5    0            +10.2  0         0     83,606  13,413
+L7s   L7, skew bound 30 ps    ECO            +8.1     0            +11.2  0         0     83,698  13,456
+L8    S5, scan paths timed    ECO            -3.2     -3.2         +11.8  0         0     83,236  13,448
+S6    tone writer gate        synthesis      +1       0            --     --        --    72,208  11,044
+L9    S6                      ECO            +12.4    0            +10.1  0         0     83,111  13,398
+L10   L9, M8 and M9 at 7.2 um ECO            +10.2    0            +10.9  0         0     82,721  13,366
+L12   L10, routed from M2     ECO            +8.4     0            +11.3  0         0     82,708  13,365
 ===== ======================= ============== ======== ============ ====== ========= ===== ======= ======
 
 Synthesis slacks (S1 to S3) are the synthesis tool's own estimate of the
@@ -135,3 +143,160 @@ coverage, LVS, routing, clocks and the constraint checks. Its record is
 ``runs/signoff_w2.rst``. Its power, IR, DRC, gate-simulation and mutant
 verdicts were not available when the record was written, and no
 ``runs/signoff.csv`` has been recorded yet.
+
+7. Reset bypass, scan ports and bumps (S5, L7, W3)
+==================================================
+
+The reset synchronizers' bypass multiplexer was merged by synthesis into
+an OA222 with a consensus term, through which the raw reset pins reached
+about 3,900 points (W2). The bypass is now a kit AND gate of test_mode and
+the pin, ORed with the synchronizer's output, so that in functional mode
+the gate's output is constant. scan_in is held by case analysis in the
+functional constraints, and the chain stitching puts a buffer between
+each scan_out gate and its port. S5 meets the synthesis estimate with
+1 ps to spare, and L7 reaches the ECO stage at +16.5 ps setup and
++10.2 ps hold.
+
+The whole run W3 on L7 (``runs/signoff_w3.rst``) passed the reset
+crossing, but found the scan_in ports unbuffered and shift hold missed by
+59 ps, because the layout had read the same case analysis. Fed at the
+chip's bumps, the IR drop was 3.7%. The scan shift simulation failed on
+all 16 chains: the 746 inferred clock gates had their test enable tied
+low, and 5,692 flip-flops behind them did not shift.
+
+The clock report read a register skew of 40.9 ps at SS on L7. With the
+tree bounded to 30 ps (L7s) it read 30.8 ps, for 8 ps of setup slack.
+
+8. Scan paths in the layout and the tone writer's gate (L8, S6, L9)
+===================================================================
+
+The layout now reads ``constraints/flow.sdc``, the functional constraints
+with scan_en and scan_in released, so that scan paths get port buffers and
+hold repair, and the scan swap connects every inferred gate's test enable
+to scan_en. The floorplan check traces each clock gate's SE back to
+scan_en, and failed on L7 with 746 of 790 gates.
+
+L8 missed setup by 3.2 ps on one path, from tone_tlast into the tone
+writer's gate enable:
+
+.. code-block:: text
+
+   270.0  587.3 ^ input external delay
+     0.5  724.4 ^ writer.writer_gate.gate/ENA (ICGx1_ASAP7_75t_R)
+   126.5  804.7   clock network delay (propagated)
+   -63.5  721.1   library setup time
+    -3.2          slack (VIOLATED)
+
+The gate's clock pin lies 190 ps ahead of the registers, and the input
+reached the enable through ready_next although no beat is accepted while
+ready is low. The enable term for ready rising is now written from the
+registered state alone, as the same function (S6). L9 reaches the ECO
+stage at +12.4 ps setup and +10.1 ps hold. On L9 the scan shift simulation
+passes on all 16 chains, the loop report finds the 15 accumulator loops
+at +30.1 ps and the 15 window-maximum loops at +50.1 ps with no
+exception, and the four-state reset check passes.
+
+9. Power grid (L10)
+===================
+
+In W3 the drop was largest at the tone and sequence macros in the upper
+right, which draw 78.5 mW of the 105.2 mW. M8 and M9 carry no signal, so
+their straps were widened to 2 um, the layers' widest, and repeated every
+7.2 um in place of 1.6 um every 21.6 um. The power and ir checks on L10
+(own output folder, same configuration with L10's files) gave the figures
+below.
+
+============ ========== ==========
+rail         W3 (L7)    L10
+============ ========== ==========
+VDD          3.69%      1.55%
+VSS          3.46%      1.58%
+============ ========== ==========
+
+L10 reaches the ECO stage at +10.2 ps setup and +10.9 ps hold. A rebuild
+of the same commit in the main build folder gave the same figures.
+
+10. Mutants
+===========
+
+The mutation check of W3 passed, with the survivors below. Each is open
+until the bench catches it.
+
+.. code-block:: text
+
+   1    rtl/aggressor_table.sv:204  c_target[2] stuck at 1 in 'c_valid & c_target[entry]'
+   3    rtl/rotator.sv:123          bit 1 of the q_cosine partial sum stuck at 0
+   4    rtl/clock_gate.sv:12        test enable inverted at a lane gate's SE
+   91   rtl/rotator.sv:177          copy_valid of region 0 not reset
+   103  rtl/lane.sv:190             capture_pass_end of lane 9 stuck at 1
+
+Survivor 1 rounds an entry's filter update by another entry's new value.
+The generated case ``filter_rounding``, run after ``close_powers``, now
+catches it (FILTERED 977 for 976 on the mutated copy, pass on the RTL).
+The other four change nothing at the ports. Survivor 3 alters bit 1 of a
+sum whose operands are shifted by 4 or more, so that bit is always 0; a
+formal check of the rotator alone proved the mutated copy equal, and the
+same check told a bit-4 mutant apart. Survivors 4 and 91 only hold a
+lane's clock gate open in cycles in which every register behind it
+reloads its own value, and survivor 103 sets a tag that is read only with
+lane 9's own result beat. These three rest on reading the RTL and on
+passing bench runs of mutated copies, which is no proof, and stay listed
+as weaknesses.
+
+11. Routing from M2 (L12)
+=========================
+
+W4 ended with one DRC marker beyond a stock block's classes,
+V0.M1.AUX.3 on pin B of an OR2x2, where the router had drawn a 36 nm M1
+wire across the pin arm between two vias. W3 had the same marker on the
+same pin of another OR2x2. Detailed routing now takes its bottom layer
+from the global route (M2), as stock blocks do, so M1 holds the cells'
+pins alone. L12 routes with no M1 wire and no router violation, at
++8.4 ps setup and +11.3 ps hold in the flow's own timing. Sign-off's
+routing and drc checks on L12 (own output folder) passed, the deck on
+87 of the die's 435 windows.
+
+The project's checks on L12 gave the figures below.
+
+.. code-block:: text
+
+   floorplan   63.3 % at the start, 0 misses, 790 of 790 gates on scan_en
+   cells       82,708 standard cells, SLVT 9.5 %, 99.9 % of flip-flops gated
+   clocks      clk SS: registers 277.3 to 308.0 ps (mean 291.4, spread 30.7)
+               SRAMs +16.9 to +70.5 ps after the registers' mean
+               clk FF: mean 167.0 ps, spread 21.8 ps
+   loops       accumulator +20.0 ps (lane 14), window maximum +54.2 ps (lane 3)
+   scan        16 chains pass, 1,043 or 1,044 flip-flops, chain 0 with a lockup
+   xcheck      pass, 885 clk and 74 pclk edges
+
+
+12. Whole sign-off of L12
+=========================
+
+The whole run W5 on L12 (``runs/signoff_w5.rst``) ended SIGNOFF PASS,
+with 27 checks passed and none pending: setup +17.1 ps at SS and hold
++9.6 ps at FF in func, shift +4.33 ns, IR drop 1.58%, power 105.6 mW,
+DRC with no marker beyond the stock classes on the 87 windows that it
+drew, and mutants at 93.3% with survivor 1 caught. ``runs/signoff.csv``
+holds its figures.
+
+13. Own checks seen to fail
+===========================
+
+Each of the project's own checks was seen to fail once on a bad input, as
+listed below.
+
+=========================== ===============================================================
+check                       bad input and failure
+=========================== ===============================================================
+floorplan check             L7, whose inferred gates had SE tied low: 746 of 790 gates
+                            without scan_en
+clock report                L7 with a bound of 30 ps: register skew 40.9 ps
+loop report                 a multicycle on lane 3's accumulator (``runs/loop_report.rst``)
+scan shift simulation       a chain cut at one SI pin, and L7 (``tb/README.rst``)
+four-state reset check      four broken copies of the RTL (``tb/README.rst``)
+bump feed points            a DEF without VSS on M9, and a configuration out of date
+cell count                  ``tests/cases/checks/count_cells_slvt.v``
+flow gate                   ``tests/cases/checks/flow_gate_negative.log``
+``make bench``              ``random_start`` given a second case, which it does not take
+=========================== ===============================================================
