@@ -112,3 +112,19 @@ max    = 29
 figure = "sweep_cycles_per_comb"
 value  = "bench_cycles_per_comb - 14400 * bench_passes_per_comb"
 max    = 900
+
+# Outline fixed at RTL freeze: 72,208 synthesized cells, 12,261 um2 of
+# cells after scan and 7,022 um2 of macros give a core of 63% starting
+# utilization in an L of height 144.72 um and width 289.44 um (2:1),
+# whose bounding box is 41,887.76 um2. The outline does not grow.
+[[goal]]
+figure = "die_area_um2"
+max    = 41887.76
+
+[[goal]]
+figure = "die_width_um"
+max    = 289.44
+
+[[goal]]
+figure = "die_height_um"
+max    = 144.72

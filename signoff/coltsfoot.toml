@@ -161,21 +161,3 @@ names  = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", 
           "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
           "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no writable register field lies above bit 15"
-
-# ----------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------
-
-# The outline fixed at RTL freeze: the L's bounding box of W = 2H and
-# H = 144.72 um, which gives 63% starting utilization
-[[goal]]
-figure = "die_width_um"
-max    = 289.44
-
-[[goal]]
-figure = "die_height_um"
-max    = 144.72
-
-[[goal]]
-figure = "die_area_um2"
-max    = 41887.76
