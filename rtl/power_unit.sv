@@ -266,10 +266,20 @@ module power_unit #(
 
   assign sum_value = ring[0];
 
+  // A random start holds any operands until the first reset reaches this
+  // unit, so the checks below wait for it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The sweep turns the ring within a bin of the next pass's start, long
   // before that pass's first results arrive.
   always_ff @(posedge gated_clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(code_valid && sum_request));
     end
   end

@@ -155,10 +155,20 @@ module sweep #(
     end
   end
 
+  // A random start holds any operands until the first reset reaches this
+  // unit, so the checks below wait for it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The search stalls a pass end while the sweep before is running, so at
   // most one finished pass ever waits.
   always_ff @(posedge gated_clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(pass_done && pending_valid));
     end
   end
