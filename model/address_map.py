@@ -105,7 +105,7 @@ def check_profile(lanes, pass_rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, nargs="+", default=[6, 10, 14, 15])
+    parser.add_argument("--lanes", type=int, nargs="+", default=[6, 8, 10, 11, 12, 13, 14, 15])
     parser.add_argument("--pass-profile-rows", action="store_true",
                         help="use profile row pass*120 + d instead of the pass parity")
     parser.add_argument("--plan-sequence-rows", action="store_true",

@@ -31,6 +31,19 @@ module sequence_store #(
   localparam int PAIRS  = (LANES + 1) / 2;
 
   // ----------------------------------------------------------------------
+  // Supported lane counts
+  // ----------------------------------------------------------------------
+
+  // Each macro holds two blocks of 120 rows. At 7 and 9 lanes the last
+  // pass would need a seventeenth block, so elaboration stops there.
+  localparam int PASSES     = (GROUPS + LANES - 1) / LANES;
+  localparam int LAST_BLOCK = (PASSES - 1) * PAIRS + (GROUPS - (PASSES - 1) * LANES - 1) / 2;
+
+  if (LANES < 6 || LANES > 15 || LAST_BLOCK > 15) begin : unsupported_lanes
+    $error("LANES = %0d is not supported: the sequence store holds 6, 8 or 10 to 15 lanes", LANES);
+  end
+
+  // ----------------------------------------------------------------------
   // Layout
   // ----------------------------------------------------------------------
 
