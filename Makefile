@@ -33,7 +33,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place cts route finish eco gds picture views \
-        signoff own-checks loop-report clock-report ci-flow ci check early clean FORCE
+        signoff own-checks loop-report clock-report scan-enable-report ci-flow ci check early clean FORCE
 FORCE:
 
 all: finish
@@ -139,16 +139,7 @@ runs/layout.png: $(PNR_DIR)/6_final.odb scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py \
 	  -rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ -rd width=1200 > $(PNR_DIR)/logs/picture.log 2>&1
 
-VIEW_DIR := $(PNR_DIR)/views
-
-# The views are timed in the functional mode. Their constraints leave out
-# the driving cells, which the timing model would otherwise count into
-# every arc.
-views: $(PNR_DIR)/6_final.odb flow/views.tcl
-	@mkdir -p $(VIEW_DIR)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEW_DIR)/views.sdc
-	SDC_FILE=$(VIEW_DIR)/views.sdc VIEW_CORNER=ss $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_ss.log 2>&1
-	SDC_FILE=$(VIEW_DIR)/views.sdc VIEW_CORNER=ff $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_ff.log 2>&1
+-include flow/views.mk
 
 # ----------------------------------------------------------------------
 # Checks and sign-off
@@ -174,6 +165,15 @@ clock-report: $(PNR_DIR)/6_final.odb
 	  head -n 8 $(PNR_DIR)/clock_report_$$corner.txt; \
 	done
 
+# The scan-enable tree in the shift mode, with scan_en free, one corner a
+# session.
+scan-enable-report: $(PNR_DIR)/6_final.odb
+	for corner in ss ff; do \
+	  SDC_FILE=constraints/shift.sdc REPORT_CORNER=$$corner $(PNR) scripts/scan_enable_report.tcl \
+	    > $(PNR_DIR)/logs/scan_enable_report_$$corner.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/scan_enable_report_$$corner.log; exit 1; }; \
+	  cat $(PNR_DIR)/scan_enable_report_$$corner.txt; \
+	done
+
 # The project's own checks of the targets that sign-off does not
 # measure. A check that misses stops the run unless signoff/pending
 # lists its key (a key without a colon).
@@ -186,6 +186,7 @@ own-checks: $(PNR_DIR)/6_final.odb
 	$(call own_check,floorplan,$(FLOORPLAN_CHECK) --placed $(PNR_DIR)/6_final.def)
 	$(call own_check,cells,python3 scripts/count_cells.py $(PNR_DIR)/6_final.v --max-slvt 0.25 --min-gated $(MIN_GATED_SHARE))
 	$(call own_check,clocks,$(MAKE) -s clock-report)
+	$(call own_check,scan_enable,$(MAKE) -s scan-enable-report)
 	$(call own_check,loops,$(MAKE) -s loop-report)
 	$(call own_check,scan,$(MAKE) -s scan-shift)
 	$(call own_check,xcheck,$(MAKE) -s xcheck)

@@ -16,6 +16,9 @@ unset_case_analysis [get_ports scan_in*]
 set_input_delay {*}$core_arrival -max 0 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
 
-# scan_en holds one value in each signed-off mode and changes only
-# between shift and capture, so it is not timed in the layout.
-set_false_path -from [get_ports scan_en]
+# scan_en switches about 17,500 scan flip-flops and clock gates between
+# shift and capture. It is timed here at the core clock, well inside the
+# shift mode's 5 ns budget, so that placement and repair build and time
+# its buffer tree.
+set_input_delay {*}$core_arrival -max 0 [get_ports scan_en]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]

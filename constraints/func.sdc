@@ -82,8 +82,8 @@ set_input_delay  {*}$core_arrival -min 0   [get_ports report_tready]
 set_output_delay {*}$core_arrival -max 340 $report_outputs
 set_output_delay {*}$core_arrival -min 0   $report_outputs
 
-# scan_out is held low by its gate while scan_en is low, and is timed on
-# clk alone. Every chain starts and ends in clk, so that no pclk flop
+# scan_out is held low by its gate while test_mode is low, and is timed
+# on clk alone. Every chain starts and ends in clk, so that no pclk flop
 # meets a port of the other clock here.
 set_output_delay {*}$core_arrival -max 0 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]

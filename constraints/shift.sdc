@@ -50,9 +50,8 @@ set_load 5.0 [all_outputs]
 # Test controls
 # ======================================================================
 
-# scan_en is high through shift, so every clock gate is open and every
-# scan flop loads its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree is timed against the shift
+# clocks from its port budget below, to every scan flop and clock gate.
 
 # test_mode is high in every test mode, so the reset pins bypass their
 # synchronizers.

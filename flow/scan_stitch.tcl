@@ -14,7 +14,10 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
-set scan_enable [$block findNet scan_en]
+set test_mode   [$block findNet test_mode]
+if {$test_mode eq "NULL"} {
+  error "no test_mode net"
+}
 
 # ----------------------------------------------------------------------
 # Clock domain of each scan flop
@@ -184,7 +187,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # scan_out is held low in functional mode, as the RTL ties it, by an
-  # AND with scan_en in place of the RTL's constant driver.
+  # AND with test_mode in place of the RTL's constant driver. test_mode
+  # stands still through every test mode, where scan_en would give a
+  # path from one shift-mode port budget straight into another.
   set out_net [port_net $block "scan_out\[$chain\]"]
   foreach iterm [$out_net getITerms] {
     set driver [$iterm getInst]
@@ -204,7 +209,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous_net
-  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm B] connect $test_mode
   set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
   [$gate findITerm Y] connect $gate_net
   set box [$previous_flop getBBox]
@@ -213,7 +218,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $gate setDoNotTouch 1
 
   # Port buffer. buffer_ports passes over outputs that case analysis
-  # holds constant, as scan_en does to this gate in functional mode.
+  # holds constant, as test_mode does to this gate in functional mode.
   set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$port_buffer findITerm A] connect $gate_net
   [$port_buffer findITerm Y] connect $out_net

@@ -313,10 +313,10 @@ def trace_chain(netlist, chain):
     chain_net = None
     for pin, other in (("A", "B"), ("B", "A")):
         enable, enable_inversions = through_buffers(netlist, gate_pins[pin])
-        if enable == "scan_en" and enable_inversions % 2 == 0:
+        if enable == "test_mode" and enable_inversions % 2 == 0:
             chain_net = gate_pins[other]
     if chain_net is None:
-        raise Fault(f"{label}: gate {gate} has no input from scan_en")
+        raise Fault(f"{label}: gate {gate} has no input from test_mode")
 
     elements, link_inversions, start = walk_back(
         netlist, chain_net, label, f"chain input of {gate}")
