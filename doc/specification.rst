@@ -124,27 +124,33 @@ profile is given in the Coltsfoot-CLI interface specification, sections
 3.2 Other lane counts
 ---------------------
 
-The tone buffer does not depend on ``LANES``. The sequence store keeps
-one lane pair a word, and each pair needs ``120*P`` rows, one block of 120
-for each pass. Where that exceeds 256 rows, a pair's macros are stacked
-in depth. Lane ``l`` then lies in pair ``m = l div 2``, in the low half of
-the word for even ``l``, at stacked row ``R = 120*pass + k``, which is
-row ``R mod 256`` of the pair's macro ``R div 256``. The profile needs
-``ceil(LANES/4)`` macros with the map of section 3.1. The shapes at the
-lane counts that the address-map check covers are given below.
+The RTL keeps all 16 macros at every lane count. The sequence store
+holds one lane pair a word, and each pair of a pass takes a block of 120
+rows. Block ``s = pass*ceil(LANES/2) + l div 2`` lies in macro ``s mod 8``
+from row ``120*(s div 8)``, so each macro holds two blocks. At 15 lanes
+this is the map of section 3.1. The profile keeps the map of section 3.1
+and leaves the codes of missing lanes unused.
 
-======= ===== ============= ============== ====== ================ ================ ============
-LANES   P     rows a pair   macros a pair  pairs  sequence macros  profile macros   all macros
-======= ===== ============= ============== ====== ================ ================ ============
-15      2     240           1              8      8                4                16
-14      3     360           2              7      14               4                22
-10      3     360           2              5      10               3                17
-6       5     600           3              3      9                2                15
-======= ===== ============= ============== ====== ================ ================ ============
+The following table gives the lane counts that elaborate. At 7 and 9
+lanes the last pass would need a seventeenth block, so elaboration stops
+there with a message that names the supported counts, as it does outside
+6 to 15.
 
-A lane count other than 15 therefore changes the macro count and the
-floorplan of section 6. It is built only after this table and the
-floorplan have been redone for it.
+======= ===== ====== ==============
+LANES   P     pairs  blocks used
+======= ===== ====== ==============
+15      2     8      16
+14      3     7      15
+13      3     7      16
+12      3     6      15
+11      3     6      16
+10      3     5      15
+8       4     4      15
+6       5     3      15
+======= ===== ====== ==============
+
+Only 15 lanes is laid out. Another count changes the lanes' area and the
+floorplan of section 6, which must be redone for it.
 
 3.3 Access
 ----------
