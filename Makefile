@@ -5,6 +5,7 @@
 include flow/config.mk
 -include tools/tools.mk
 -include tools/scan_shift.mk
+-include tools/gate_activity.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -ec
@@ -190,6 +191,7 @@ own-checks: $(PNR_DIR)/6_final.odb
 	$(call own_check,loops,$(MAKE) -s loop-report)
 	$(call own_check,scan,$(MAKE) -s scan-shift)
 	$(call own_check,xcheck,$(MAKE) -s xcheck)
+	$(call own_check,gates,$(MAKE) -s gate-activity)
 	$(call own_check,bumps,python3 scripts/bump_sources.py --def $(PNR_DIR)/6_final.def --config signoff/coltsfoot.toml --check)
 
 signoff: gds views
@@ -217,11 +219,12 @@ ci:
 	python3 model/address_map.py
 	signoff run signoff/coltsfoot.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_SIGNOFF)/function
 	$(MAKE) xcheck
+	$(MAKE) gate-activity
 	$(MAKE) ci-flow
 	$(MAKE) scan-shift
 	signoff run signoff/coltsfoot.toml --early $(PNR_DIR)/2_2_place.def -j 8 --out $(CI_SIGNOFF)/early
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_final.v
-	@echo "9 passed, 0 failed"
+	@echo "10 passed, 0 failed"
 
 clean:
 	rm -rf $(PNR_DIR) build/synth
