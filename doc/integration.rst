@@ -10,143 +10,394 @@ Coltsfoot-CLI integration notes
 1. Block
 ========
 
-Coltsfoot-CLI is delivered as one flat ASAP7 hard macro, ``coltsfoot``,
-of which the modem top carries one instance. Its outline is an L, a 2:1
-rectangle whose lower-right quarter is left free for the receive FFT. The
-ports, registers and behaviour are given in the Coltsfoot-CLI interface
+Coltsfoot-CLI is delivered as one flat ASAP7 hard macro, ``coltsfoot``, of
+which the modem top carries one instance. It holds 15 lanes and 16 SRAM
+macros in about 83,000 placed cells. Its outline is an L, a 2:1 rectangle
+whose lower-right quarter is left free for the receive FFT. The ports,
+registers and behaviour are given in the Coltsfoot-CLI interface
 specification, and the structure in the Coltsfoot-CLI specification.
 
-2. Views
-========
+The top provides the two clocks, both resets, the test controls held at
+their functional values, the supply bumps over the block, a technology LEF
+that declares the OVERLAP layer (section 2) and the layouts of the two
+SRAM masters (section 9). In return it gets the views of section 9.
 
-The views below are built by the Makefile (``make views``, ``make gds``)
-from the routed database of layout L12, which passed the whole sign-off
-run W5.
+The figures below are taken from the routed layout L12 and from the whole
+sign-off run W5 on it. Each table names its run, and the same commands
+renew every figure for the final layout.
 
-============== =================================================================
-view           contents
-============== =================================================================
-LEF            abstract of the bounding 2:1 rectangle, with signal pins,
-               supply pins on M9, and obstructions over the L only
-GDS            full layout, macros merged
-Liberty, SS    timing and power at SS, 0.63 V, 100 C
-Liberty, FF    timing and power at FF, for hold
-netlist        signed-off Verilog netlist, scan stitched
-SPEF           parasitics extracted from the final layout
-SDC            one file a mode, ``func`` and ``shift``
-============== =================================================================
+2. Outline and notch
+====================
 
-The SRAM macros have typical-only views, derated by 10% at sign-off. Every
-figure in the Liberty views that rests on a path through a macro is
-therefore an estimate. A LEF macro is a rectangle, so the notch is free
-only because no obstruction or pin of the block lies in it. That must be
-seen on the delivered LEF before the FFT is placed in the notch.
+The block's origin is the lower-left corner of its bounding box, and it is
+placed unrotated (orientation N). The corners of the L and of the notch are
+given below, in um from the origin.
 
-3. Outline and pins
-===================
+========================================= ======================================
+shape                                     lower-left to upper-right corner
+========================================= ======================================
+bounding box, 289.44 x 144.72             (0, 0) to (289.44, 144.72)
+L, lower-left part                        (0, 0) to (144.72, 72.36)
+L, upper part                             (0, 72.36) to (289.44, 144.72)
+notch, free for the receive FFT           (144.72, 0) to (289.44, 72.36)
+inner corner of the L                     (144.72, 72.36)
+========================================= ======================================
 
-The notch faces the receive FFT. The tone stream pins, ``clk`` and
-``rst_n`` sit on the notch's upper edge, near the inner corner of the L,
-so that the FFT drives them over the shortest distance. The report
-stream, the APB pins with ``pclk`` and ``presetn``, ``irq`` and the scan
-pins sit on the left edge. The outline is fixed at RTL freeze, and its
-size is given in the Coltsfoot-CLI specification, section 9.
+The L covers 31,415.82 um^2 of the 41,887.76 um^2 bounding box. No cell,
+wire, strap or pin shape of the block lies in the notch, on any layer.
+
+A LEF macro has a rectangular SIZE, so the abstract gives the L as OVERLAP
+obstructions, which a placer reads as the macro's real outline, and keeps
+every other obstruction and pin inside them. The lines that do this are
+quoted below from the abstract of layout L12.
+
+.. code-block:: text
+
+   MACRO coltsfoot
+     FOREIGN coltsfoot 0 0 ;
+     CLASS BLOCK ;
+     SIZE 289.44 BY 144.72 ;
+     ...
+     OBS
+       LAYER OVERLAP ;
+         RECT 0 0 144.72 72.36 ;
+         RECT 0 72.36 289.44 144.72 ;
+       LAYER M1 ;
+         RECT 0 0 144.72 72.36 ;
+         RECT 0 72.36 289.44 144.72 ;
+
+Layers M2, M3 and M6 to M9, the wells, the implants and Active and Gate
+carry the same two rectangles. On M4 and M5 the rectangles leave a
+corridor to each signal pin, described in section 3.
+
+The kit's technology LEF holds the OVERLAP layer only as a comment. The
+top's technology LEF must declare it (``LAYER OVERLAP``, ``TYPE
+OVERLAP``), or the reader drops the outline with a warning and a placer
+takes the whole bounding box as blocked. In a trial top in OpenROAD with
+the L12 views, the detailed placer kept buffers in the notch with the
+OVERLAP layer declared and moved them out of the bounding box without it.
+Its ``check_placement`` still reported a padding fault (DPL-0011) against
+the block for the buffers in the notch, although none of them touches the L.
+
+3. Pins
+=======
+
+Signal pins are 0.024 um wide. Those on the left edge are M4 shapes 0.084
+um deep that touch the edge. Those on the notch's upper edge are M5
+shapes 0.384 um long that stand 0.08 um above the edge, beyond M5's
+wide-metal spacing to the notch. The pins are listed below by interface,
+as read from the routed DEF of layout L12 by ``scripts/pin_table.py``.
+Positions are pin centres along the edge, x on the notch's upper edge and
+y on the left edge, in um from the origin.
+
+================= ====================== ==== ================ ===== ==================
+interface         port                   pins edge             layer position, um
+================= ====================== ==== ================ ===== ==================
+clocks and resets ``clk``                1    notch upper edge M5    152.700
+clocks and resets ``pclk``               1    left edge        M4    116.940
+clocks and resets ``presetn``            1    left edge        M4    120.396
+clocks and resets ``rst_n``              1    notch upper edge M5    156.300
+tone stream       ``tone_tdata[31:0]``   32   notch upper edge M5    170.604 to 281.436
+tone stream       ``tone_tlast``         1    notch upper edge M5    163.452
+tone stream       ``tone_tready``        1    notch upper edge M5    167.004
+tone stream       ``tone_tvalid``        1    notch upper edge M5    159.852
+report stream     ``report_tdata[63:0]`` 64   left edge        M4    10.476 to 28.524
+report stream     ``report_tlast``       1    left edge        M4    27.660
+report stream     ``report_tready``      1    left edge        M4    28.716
+report stream     ``report_tvalid``      1    left edge        M4    29.292
+APB and interrupt ``irq``                1    left edge        M4    117.132
+APB and interrupt ``paddr[15:0]``        16   left edge        M4    115.404 to 116.844
+APB and interrupt ``penable``            1    left edge        M4    117.036
+APB and interrupt ``prdata[31:0]``       32   left edge        M4    117.228 to 120.204
+APB and interrupt ``pready``             1    left edge        M4    120.300
+APB and interrupt ``psel``               1    left edge        M4    120.492
+APB and interrupt ``pslverr``            1    left edge        M4    120.588
+APB and interrupt ``pwdata[31:0]``       32   left edge        M4    120.684 to 142.668
+APB and interrupt ``pwrite``             1    left edge        M4    122.220
+scan and test     ``scan_en``            1    left edge        M4    29.196
+scan and test     ``scan_in[15:0]``      16   left edge        M4    2.028 to 29.004
+scan and test     ``scan_out[15:0]``     16   left edge        M4    24.396 to 27.852
+scan and test     ``test_mode``          1    left edge        M4    29.100
+================= ====================== ==== ================ ===== ==================
+
+The bus pins interleave where their ranges overlap. The abstract keeps each
+signal pin, and a corridor from it to the edge, clear of obstructions on
+the pin's layer by 0.072 um, M4's and M5's wide-metal spacing. For a tone
+pin that corridor crosses the 0.08 um between the notch and the pin, where
+the block has no M5 shape. The top's wire enters it from the notch and
+ends on the pin. In the trial top, wires from buffers in the notch to ``clk``,
+``rst_n``, ``tone_tdata[0]`` and ``tone_tdata[31]`` and from buffers on
+the left to ``paddr[0]`` and ``report_tdata[0]`` were routed with no
+violation. Without the corridors the router found no access point on
+``clk``.
 
 4. Clocks and port budgets
 ==========================
 
 Both clocks come from the top and are asynchronous to each other. Neither
-is divided inside the block. The clocks are listed below.
+is divided inside the block. The clocks of the two modes are listed below.
 
-========== ============= ============ ================================
-clock      mode          period       uncertainty, setup and hold
-========== ============= ============ ================================
-``clk``    ``func``      678.168 ps   20 ps, 8 ps
-``pclk``   ``func``      8.138 ns     20 ps, 8 ps
-both       ``shift``     10 ns        20 ps, 8 ps
-========== ============= ============ ================================
+========== ============= ============ ============ ==============================
+clock      mode          frequency    period       uncertainty, setup and hold
+========== ============= ============ ============ ==============================
+``clk``    ``func``      1474.56 MHz  678.168 ps   20 ps, 8 ps
+``pclk``   ``func``      122.88 MHz   8.138 ns     20 ps, 8 ps
+both       ``shift``     100 MHz      10 ns        20 ps, 8 ps
+========== ============= ============ ============ ==============================
 
-The top may spend the delays below outside the block. They are the
-specification's limits, counted from the mean clock arrival at the
-block's port registers. Each input is driven by a ``BUFx2_ASAP7_75t_L``
-and each output loaded with 5 fF, while the clock pins are driven by a
-``BUFx8_ASAP7_75t_L``.
+Cell and net delays carry a derate of 0.95 early and 1.05 late, and the SRAM
+macros' own delays 0.90 and 1.10. The block was signed off with each clock
+pin driven by a ``BUFx8_ASAP7_75t_L``, every other input by a
+``BUFx2_ASAP7_75t_L`` and every output loaded with 5 fF. A weaker driver or
+a larger load takes its extra delay out of the top's share below.
 
-====================================== ========== ========== ==========================
-ports                                  clock      mode       input and output delay
-====================================== ========== ========== ==========================
-``tone_*``                             ``clk``    ``func``   270 ps
-``report_*``                           ``clk``    ``func``   340 ps
-APB (``p*``) and ``irq``               ``pclk``   ``func``   3.6 ns
-every port                             both       ``shift``  5 ns
-====================================== ========== ========== ==========================
+Port delays are counted from the clock edge at the block register whose
+insertion delay lies nearest the mean of the clock's registers. The
+maximum is what the top may spend outside the block, and a minimum of 0
+means the top must hold data until that edge has passed. The budgets of
+both modes are listed below.
 
-The FFT's registers that face the tone stream must be clocked close to
-the block's mean ``clk`` arrival, which the Liberty views give as the
-insertion delay of ``clk``. On the routed layout L12 that mean is 291 ps
-at SS and 167 ps at FF, with the registers within 31 ps at SS
-(``make clock-report``). Skew between the two insertion delays comes out
-of the 270 ps budget.
+========================================================= ==== ======== ========= ===========================
+ports                                                     dir  clock    mode      delay, max and min
+========================================================= ==== ======== ========= ===========================
+``tone_tdata``, ``tone_tvalid``, ``tone_tlast``           in   ``clk``  ``func``  270 ps, 0
+``tone_tready``                                           out  ``clk``  ``func``  270 ps, 0
+``report_tready``                                         in   ``clk``  ``func``  340 ps, 0
+``report_tdata``, ``report_tvalid``, ``report_tlast``     out  ``clk``  ``func``  340 ps, 0
+``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``  in   ``pclk`` ``func``  3.6 ns, 0
+``prdata``, ``pready``, ``pslverr``, ``irq``              out  ``pclk`` ``func``  3.6 ns, 0
+``scan_out``                                              out  ``clk``  ``func``  0, 0 (held low)
+``rst_n``                                                 in   ``clk``  ``func``  assertion within 4 periods
+                                                                                  (2.713 ns), no hold check
+``presetn``                                               in   ``pclk`` ``func``  assertion within 8.138 ns,
+                                                                                  no hold check
+``scan_en``, ``scan_in``, ``test_mode``                   in   none     ``func``  held at 0
+tone, report and scan ports                               both ``clk``  ``shift`` 5 ns, 0
+APB ports and ``irq``                                     both ``pclk`` ``shift`` 5 ns, 0
+``test_mode``, ``rst_n``, ``presetn``                     in   none     ``shift`` held at 1
+========================================================= ==== ======== ========= ===========================
+
+In the ``shift`` mode ``scan_en`` is timed as a ``clk`` input against its
+5 ns budget, so its buffer tree to every scan flip-flop and clock gate is
+checked. The budgets come from the Coltsfoot-CLI specification and do not
+change with the layout.
+
+The top balances its own tree against the block's insertion delay. The
+figures below were read from the routed layout L12 by ``make
+clock-report``. They are late arrivals of the rising edge at the clock
+pins, with the 1.05 late derate and the clock pins driven as above, in ps.
+
+====== ====== ================== ======== ======= ======= =======
+corner clock  sinks              count    min     mean    max
+====== ====== ================== ======== ======= ======= =======
+SS     clk    registers          16,614   277.3   291.4   308.0
+SS     clk    SRAM macros        16       308.3   332.1   361.9
+SS     pclk   registers          85       144.7   148.8   151.8
+FF     clk    registers          16,614   153.5   167.0   175.3
+FF     clk    SRAM macros        16       175.5   188.0   203.8
+FF     pclk   registers          85       82.2    84.8    90.5
+====== ====== ================== ======== ======= ======= =======
+
+The FFT's registers that face the tone stream must be clocked close to the
+block's mean ``clk`` arrival at its registers, 291.4 ps at SS and 167.0 ps
+at FF. Skew between the two trees comes out of the 270 ps budget.
+
+The Liberty views give the same trees as clock tree paths, from the clock
+pin without a driving cell. Their values at an input transition of 20 ps
+(rising edge, make views on layout L12) and the models' minimum periods
+are listed below, in ps.
+
+====== ====== ==================== ==================== ================
+corner clock  min_clock_tree_path  max_clock_tree_path  minimum_period
+====== ====== ==================== ==================== ================
+SS     clk    242.1                340.9                669.8
+SS     pclk   124.2                140.1                643.3
+FF     clk    135.9                193.4                383.1
+FF     pclk   73.6                 85.3                 331.5
+====== ====== ==================== ==================== ================
+
+The maximum tree path of ``clk`` is set by an SRAM clock pin at both
+corners. The latest SRAM clock pin is 54 ps later than the latest register
+at SS and 29 ps later at FF (table above), so the top must not balance its
+tree to that figure.
 
 5. Supply and IR drop
 =====================
 
-The supply pins ``VDD`` and ``VSS`` are 2 um straps on M9, in pairs every
-7.2 um, which run across the L and continue the chip grid. The block
-assumes the chip's supply bumps on a 43.2 um square array, VDD and VSS in
-a checkerboard, on 16 um pads. The top must place the block so that the
-bump columns fall on the centres of every sixth M9 strap pair and the
-bump rows half a pitch above and below the notch's upper edge, as the
-Coltsfoot-CLI specification, section 6.5, gives them. The block's
-sign-off feeds each rail at those bumps and measures the drop from there
-to the cells against the full 3% (21 mV at the typical corner's 0.7 V).
-The requirements share that limit between the levels of the hierarchy,
-whose drops add. The block's share is the figure below, and the chip's
-package and bumps must hold their own drop within the rest.
+The supply pins ``VDD`` and ``VSS`` are 2 um straps on M9, which run across
+the L and continue the chip grid. They stand in VDD and VSS pairs every
+7.2 um. Over the left half they run from y = 1.071 um to 144.08 um, and
+over the right half from 73.36 um, above the notch, to 144.08 um. The
+straps of layout L12 are listed below.
 
-============================================ ====================
-figure                                       value
-============================================ ====================
-limit for both levels together, per rail     3%
-block's drop, bumps to cells (run W5)        1.6%
-left to the levels above, per rail           1.4%
-block power at TT, workload (run W5)         105.5 mW
-============================================ ====================
+======= ===== ====== ========= ================ ========
+net     layer straps width, um centres x, um    step, um
+======= ===== ====== ========= ================ ========
+``VDD`` M9    40     2         6.280 to 287.080 7.2
+``VSS`` M9    40     2         2.680 to 283.480 7.2
+======= ===== ====== ========= ================ ========
+
+The block assumes the chip's supply bumps on a 43.2 um square array, VDD
+and VSS in a checkerboard, each on a 16 um pad. The top must place the
+block so that the bump columns fall on the centres of every sixth M9 strap
+pair and the bump rows lie half a pitch above and below the notch's upper
+edge, as the Coltsfoot-CLI specification, section 6.5, gives them. The
+bumps over the L then stand at the positions below, in um from the
+block's origin, as ``scripts/bump_sources.py`` places them on layout L12.
+
+========== ======================================= =======================================
+row, y     VDD bumps, x                            VSS bumps, x
+========== ======================================= =======================================
+7.56       26.08, 112.48                           69.28
+50.76      69.28                                   26.08, 112.48
+93.96      26.08, 112.48, 198.88, 285.28           69.28, 155.68, 242.08
+137.16     69.28, 155.68, 242.08                   26.08, 112.48, 198.88, 285.28
+========== ======================================= =======================================
+
+Columns therefore lie at x = 26.08 + 43.2 k and rows at y = 7.56 + 43.2 j,
+with VDD where k + j is even. Each rail has 10 bumps over the L. The
+block's sign-off feeds each rail at points on its own M9 straps under each
+of its pads, and measures the static drop from there to the cells against
+the full 3% (21 mV at the typical corner's 0.7 V). The requirements share
+that limit between the levels of the hierarchy, whose drops add. The
+block's share and its power are listed below.
+
+================================================ ============ ===========
+figure                                           value        source
+================================================ ============ ===========
+limit for both levels together, per rail         3%           requirement
+block's drop, bumps to cells, worst rail         1.58%        run W5
+drop on VDD                                      1.55%        run W5
+drop on VSS                                      1.58%        run W5
+left to the levels above, per rail               1.42%        run W5
+block power at TT, workload                      105.57 mW    run W5
+of which SRAM macros                             78.51 mW     run W5
+of which clock                                   4.82 mW      run W5
+of which leakage                                 2.23 mW      run W5
+================================================ ============ ===========
+
+The package and bumps must hold their own drop within what is left. The
+power is that of the bench's sustained workload.
 
 6. Reset sequencing
 ===================
 
-Both clocks must run while either reset is asserted. Each reset must be
-held for at least the length given in the Coltsfoot-CLI interface
-specification, section 4.1, which also states what each reset alone
-does. The two resets may be released in either order. Until the ``pclk``
-side has seen ``rst_n`` released, every access to a register in the
-``clk`` domain ends with PSLVERR, so software can poll the ID register
-until it reads without error. Software then writes the sequences and
+Both resets are active low and may be asserted and released
+asynchronously. Each is released inside the block through its own reset
+synchronizer, so the top needs none. Both clocks must run while either
+reset is asserted, and each reset must be held for at least 8 ``pclk``
+cycles (65.1 ns), the length given in the Coltsfoot-CLI interface
+specification, section 4.1, which also states what each reset alone does.
+The two resets may be released in either order. Until the ``pclk`` side
+has seen ``rst_n`` released, every access to a register in the ``clk``
+domain ends with PSLVERR, so software can poll the ID register until it
+reads without error. An APB access may start in the first ``pclk`` cycle
+after ``presetn`` is released. Software then writes the sequences and
 thresholds and sets ENABLE. ``tone_tready`` stays low until then, and the
-first report beat is the RESET summary beat. ``test_mode`` and
-``scan_en`` must be held at 0 in functional operation, and ``scan_in``
-low, as the functional constraints assume.
+first report beat is the RESET summary beat.
+
+In functional operation ``test_mode`` and ``scan_en`` must be held at 0 and
+``scan_in`` low, as the functional constraints assume. During scan shift
+the tester holds both resets released.
 
 7. Scan
 =======
 
 The block carries 16 scan chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``, shifted with ``scan_en`` high on both clocks at
-100 MHz in the ``shift`` mode. ``test_mode`` bypasses the reset
-synchronizers, so the reset pins control the registers directly during
-test. Chains that pass from one clock to the other hold lockup latches.
+``scan_out[15:0]``, shifted with ``scan_en`` high on both clocks at 100 MHz
+in the ``shift`` mode. ``test_mode`` is high in every test mode. It makes
+the reset synchronizers pass the reset pins through, so the reset pins
+control the registers directly during test, and while it is low it holds
+``scan_out`` at 0. Every clock gate is open while ``scan_en`` is high.
+Chains that pass from one clock to the other hold a lockup latch there.
 Chain 0 holds 1,043 flip-flops and one lockup latch, and chains 1 to 15
-hold 1,043 or 1,044 flip-flops each (run L12). Every flip-flop's scan
-output is inverted, so a chain of odd length inverts the pattern. Every
-clock gate is held open while ``scan_en`` is high. ``scan_out`` is 0 in
-functional operation.
+hold 1,043 or 1,044 flip-flops each (layout L12). Every flip-flop's scan
+output is inverted, so a chain of odd length inverts the pattern.
 
 8. Routing over the block
 =========================
 
-Layers M1 to M7 over the L belong to the block, and the top must route
-no signal on them over it. M8 and M9 carry the chip grid across the
-block, and the top uses them over the L for supply straps only, aligned
-with the block's M9 pins. The notch holds no wire, cell or strap of the
-block and is free for the FFT and the top's routing.
+Layers M1 to M9 over the L belong to the block, and the abstract obstructs
+them there. M1 to M7 carry its signals and M8 and M9 its supply straps,
+which continue the chip grid, so the top's M8 and M9 straps outside the
+block must fall on the same 7.2 um pairs. The top routes nothing over the
+L on these layers and reaches the supply only through the V9 cuts under
+its bump pads, which the abstract leaves free together with the Pad layer.
+The notch holds nothing of the block on any layer and is free for the FFT
+and the top's routing.
+
+9. Views
+========
+
+The views are built by ``make views`` from the routed database and the
+DEF, SPEF, netlist and GDS written beside it. Each router session of the
+build loads one corner and one set of constraints. Two builds give files
+that are equal byte for byte. The LEF and both Liberty files are committed
+in ``views/`` (``make views-commit`` renews them), and sign-off compares
+them with a fresh build. The others are rebuilt in ``build/pnr/views/``.
+Every file opens with a comment that names its generator, and none holds a
+path of the machine that built it. The views are listed below.
+
+======================= ================================================================
+file                    contents
+======================= ================================================================
+``coltsfoot.lef``       abstract, the L as OVERLAP obstructions, M1 to M9 and the
+                        base layers obstructed over the L, pin corridors on M4 and
+                        M5, supply pins on M9, nothing in the notch
+``coltsfoot_ss.lib``    timing model at SS (0.63 V, 100 C), ``func`` mode
+``coltsfoot_ff.lib``    timing model at FF (0.77 V, 0 C), ``func`` mode
+``coltsfoot.v``         signed-off routed netlist, scan chains stitched
+``coltsfoot.spef``      parasitics of the routed layout, for SS and FF
+``coltsfoot_func.sdc``  ``func`` constraints as the timer wrote them on the layout
+``coltsfoot_shift.sdc`` ``shift`` constraints as the timer wrote them on the layout
+``coltsfoot.gds``       layout with the SRAM macros as black boxes
+======================= ================================================================
+
+The timing models are written from the functional constraints without
+their driving cells, which the model would otherwise count into every
+arc. The top times the ``shift`` mode flat, from the netlist, the SPEF and
+``coltsfoot_shift.sdc``. The layout flow extracts one set of parasitics,
+which serves both corners.
+
+The GDS holds the standard cells' layouts and nothing outside the L. Each
+SRAM macro is a cell of its master's name that holds only its outline on
+layer 100/0 (the kit's boundary layer), and the top merges the masters'
+layouts into these cells by name. The kit provides LEF and Liberty for the
+two masters but no GDS, so their layouts come with the memories. The black
+boxes are listed below (layout L12).
+
+==================== ========= ================
+master               instances size, um
+==================== ========= ================
+``fakeram7_256x32``  12        8.36 x 42.0
+``fakeram_256x64``   4         16.72 x 42.0
+==================== ========= ================
+
+10. Estimates
+=============
+
+The figures below rest on estimates, and the top should keep margin on
+them.
+
+- The SRAM macros have typical timing views only. Sign-off derates their
+  delays by 10% instead of 5%. In the Liberty views the maximum clock tree
+  path of ``clk`` is set by an SRAM clock pin at SS and at FF, and each
+  file lists it in its header. No port arc passes through an SRAM (make
+  views on layout L12), and the SRAM insertion delays of section 4 rest on
+  the same views.
+- The SRAM power is the estimate of a macro read every cycle, 3.0 mW for
+  each ``fakeram7_256x32`` and 5.0 mW for each ``fakeram_256x64``. The
+  block power of section 5, its SRAM share and so the IR drop rest on it
+  (run W5).
+- The power comes from a simulation without cell delays, which leaves
+  glitch power out (run W5).
+- The IR drop is static, with ideal supplies at the bumps of section 5
+  (run W5).
+- One set of RC rules serves both corners, so the FF views and figures use
+  the same wire parasitics as the SS ones (layout L12).
+- The timing models leave out exceptions written with ``-through`` or
+  ``-to``. In the functional constraints these are the bounds of the
+  crossings between the clocks. Of the ports, only the APB inputs reach an
+  endpoint that such an exception names, and they are launched on
+  ``pclk``, which those exceptions do not cover, so no port arc changes
+  (make views on layout L12).
