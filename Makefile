@@ -89,7 +89,7 @@ $(PNR_DIR)/4_2_route.md5: $(PNR_DIR)/4_1_global_route.odb FORCE
 $(PNR_DIR)/5_finish.md5: $(PNR_DIR)/4_2_route.odb FORCE
 	$(call stamp,$(COMMON) flow/finish.tcl $(PNR_DIR)/4_2_route.odb,$(COMMON_VARS))
 $(PNR_DIR)/6_final.md5: $(PNR_DIR)/5_finish.odb FORCE
-	$(call stamp,$(COMMON) flow/eco.tcl flow/finish.tcl $(PNR_DIR)/5_finish.odb,$(COMMON_VARS) $(ROUTE_VARS))
+	$(call stamp,$(COMMON) flow/eco.tcl flow/finish.tcl $(PNR_DIR)/5_finish.odb,$(COMMON_VARS) $(ROUTE_VARS) CTS_BUFFERS CLOCK_TRIM_SPREAD CLOCK_TRIM_BUFFER)
 
 $(PNR_DIR)/1_1_floorplan.odb: $(PNR_DIR)/1_1_floorplan.md5
 	$(call run_stage,flow/floorplan.tcl)

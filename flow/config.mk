@@ -89,6 +89,11 @@ export CTS_ARGS            ?=
 # arrivals with the 5% late derate, and allows 5 ps more for it.
 export CLOCK_SKEW_BOUND     = 35
 
+# The ECO stage delays leaf buffers whose registers all arrive more than
+# this many ps before the latest register, by one buffer each.
+export CLOCK_TRIM_SPREAD    = 32
+export CLOCK_TRIM_BUFFER    = BUFx4f_ASAP7_75t_L
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------

@@ -26,6 +26,47 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Clock skew trim
+# ----------------------------------------------------------------------
+
+# The routed clock wires come out faster than the tree builder's
+# estimate, and unevenly so: a few leaves under the sequence store's gate
+# arrive 17 ps ahead of it, where most arrive 11 ps ahead. A leaf buffer
+# whose registers all arrive more than CLOCK_TRIM_SPREAD before the
+# latest register gets one more clock buffer ahead of it.
+set trim_buffers $::env(CTS_BUFFERS)
+set leaf_arrivals [dict create]
+set latest ""
+foreach pin [all_registers -clock clk -clock_pins] {
+  set register [$block findInst [get_full_name [get_property $pin instance]]]
+  if {[[$register getMaster] isBlock]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$latest eq "" || $arrival > $latest} {
+    set latest $arrival
+  }
+  set net [[$block findITerm [get_full_name $pin]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $trim_buffers} {
+      dict lappend leaf_arrivals [[$iterm getInst] getName] $arrival
+    }
+  }
+}
+set trimmed 0
+dict for {leaf arrivals} $leaf_arrivals {
+  if {[tcl::mathfunc::max {*}$arrivals] < $latest - $::env(CLOCK_TRIM_SPREAD)} {
+    insert_buffer -buffer_cell $::env(CLOCK_TRIM_BUFFER) -load_pins [get_pins $leaf/A] \
+      -buffer_name clock_trim -net_name clock_trim
+    incr trimmed
+  }
+}
+puts "clock skew trim: $trimmed leaf buffers delayed, latest register at [format %.1f $latest] ps"
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
