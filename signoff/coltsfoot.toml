@@ -161,3 +161,21 @@ names  = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", 
           "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
           "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no writable register field lies above bit 15"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Written by make views from the routed database, and renewed in views/
+# by make views-commit after a new layout
+[[rebuilt]]
+committed = "views/coltsfoot.lef"
+built     = "build/pnr/views/coltsfoot.lef"
+
+[[rebuilt]]
+committed = "views/coltsfoot_ss.lib"
+built     = "build/pnr/views/coltsfoot_ss.lib"
+
+[[rebuilt]]
+committed = "views/coltsfoot_ff.lib"
+built     = "build/pnr/views/coltsfoot_ff.lib"
