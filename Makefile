@@ -194,8 +194,11 @@ own-checks: $(PNR_DIR)/6_final.odb
 	$(call own_check,gates,$(MAKE) -s gate-activity)
 	$(call own_check,bumps,python3 scripts/bump_sources.py --def $(PNR_DIR)/6_final.def --config signoff/coltsfoot.toml --check)
 
+# SIGNOFF_ARGS passes options such as --record or --release.
+SIGNOFF_ARGS ?=
+
 signoff: gds views
-	signoff run signoff/coltsfoot.toml
+	signoff run signoff/coltsfoot.toml $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 ci-flow: $(PNR_DIR)/6_final.odb

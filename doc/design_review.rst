@@ -56,7 +56,8 @@ interface specification is named.
        reset bypass into later logic (crossings in W2, fixed in S5), and
        the inferred clock gates had their test enable tied low, so 5,692
        flip-flops did not shift (scan shift simulation on L7, fixed in
-       L8)
+       L8). ``make gate-activity`` counts every RTL gate's edges while its
+       unit is idle, and fails on two mutants that hold a gate open
    * - 3
      - Events crossing to ``pclk`` as toggles. Two framing errors one
        ``clk`` cycle apart flip the toggle twice between two ``pclk``
@@ -75,10 +76,12 @@ interface specification is named.
        256-row macros, so group 28 overwrites group 0.
      - medium
      - The profile row follows the parity of the pass's running number.
-       The sequence store's shape follows ``LANES`` and is given for
-       each count before that count is built (section 3.2).
-     - ``model/address_map.py`` at 6, 10, 14 and 15 lanes, and
-       ``workload`` at the built count
+       The sequence store deals blocks of 120 rows to its eight macros,
+       which holds 6, 8 and 10 to 15 lanes. Elaboration stops at 7 and 9
+       lanes, where a seventeenth block would be needed (section 3.2).
+     - ``model/address_map.py`` at 6, 8 and 10 to 15 lanes (it fails at
+       7 and 9), elaboration at 5 to 16 lanes, and ``workload`` at the
+       built count
    * - 5
      - The throughput goal was a fixed 29,700 cycles a comb offset, which
        holds only at 15 lanes, while 6 to 15 lanes are accepted (14 lanes
@@ -130,9 +133,9 @@ interface specification is named.
      - The budget is 530 ps and the multipliers are split against it
        (section 6.6).
      - placed timing at SS of the trial netlists (runs S3, L3, L4), and
-       the routed layout: the loop report on L12 gives +20.0 ps for the
-       accumulator loops and +54.2 ps for the window-maximum loops at SS
-       with OCV, and sign-off W5 meets setup at SS
+       the routed layout: the loop report on L13 gives +27.5 ps for the
+       accumulator loops and +54.8 ps for the window-maximum loops at SS
+       with OCV
    * - 10
      - Sign-off adds the SRAM figures of the requirements to each
        macro's Liberty clock-pin power (1.345 pJ an edge, about 4 mW a
@@ -151,7 +154,7 @@ interface specification is named.
      - low
      - Two columns of two macros face a shared channel (section 6.3).
      - ``scripts/floorplan_check.py`` (macro orientation, every pin edge
-       facing 5.4 um of logic), the layout picture, and routing of L12
+       facing 5.4 um of logic), the layout picture, and routing of L13
        with no overflow and no router violation
    * - 12
      - The ceiling of 160,000 cells lets 240,000 synthesized cells pass,

@@ -42,6 +42,7 @@ S6    tone writer gate        synthesis      +1       0            --     --    
 L9    S6                      ECO            +12.4    0            +10.1  0         0     83,111  13,398
 L10   L9, M8 and M9 at 7.2 um ECO            +10.2    0            +10.9  0         0     82,721  13,366
 L12   L10, routed from M2     ECO            +8.4     0            +11.3  0         0     82,708  13,365
+L13   S6, scan_en timed       ECO            +10.5    0            +13.4  0         0     83,492  13,410
 ===== ======================= ============== ======== ============ ====== ========= ===== ======= ======
 
 Synthesis slacks (S1 to S3) are the synthesis tool's own estimate of the
@@ -300,3 +301,121 @@ cell count                  ``tests/cases/checks/count_cells_slvt.v``
 flow gate                   ``tests/cases/checks/flow_gate_negative.log``
 ``make bench``              ``random_start`` given a second case, which it does not take
 =========================== ===============================================================
+
+
+14. Scan-enable tree (L13)
+==========================
+
+Up to L12 ``scan_en`` was held by case analysis in both sign-off modes
+and had a false path in the layout's constraints, so the net to 16,692
+scan flip-flops and 790 clock gates was buffered for slew and load only.
+The layout's constraints now time it at the core clock, with an input
+delay of 0 against the tree's mean arrival, and the shift mode leaves it
+free against its 5 ns port budget. ``scripts/scan_enable_report.tcl``
+(``make scan-enable-report``, one of the own checks) reads the shift mode
+one corner a session and reports the tree's delay from the port to every
+scan flip-flop and clock gate, with the setup and hold slack from the
+port.
+
+Freed in the shift mode, ``scan_en`` also showed a path through the
+``scan_out`` gates, from one 5 ns port budget into another, which no
+layout can meet. Those gates now take ``test_mode``, which stands still
+in every test mode and holds ``scan_out`` low in operation as before.
+The scan shift simulation traces each chain's end through that gate.
+
+.. code-block:: text
+
+   layout  corner  delay from the port (ps)        setup from scan_en       hold from scan_en
+   L12     SS      138 to 1,380, spread 1,242       -1,464.2 at scan_out[14]  +40.7
+   L12     FF      71 to 671, spread 601            -776.2 at scan_out[14]    +21.1
+   L13     SS      124 to 399, spread 275           +4,413.3                  +36.6
+   L13     FF      66 to 229, spread 163            +4,662.3                  +20.9
+
+The report failed on L12, as the table shows, and passes on L13.
+
+15. Clock skew trim (L13)
+=========================
+
+With the scan-enable tree timed, the placement moved and the routed
+``clk`` tree of L13 spread its register arrivals over 35.8 ps at SS
+(276.8 to 312.6 ps), over the clock report's bound of 35 ps. The tree
+builder's own estimate was 24 ps (294 to 318 ps). The routed wires came
+out 11 ps faster than that on average, and up to 17 ps faster on the
+leaves under the sequence store's gate, which made the earliest
+registers. Three changes to the tree were tried first.
+
+==================================== ============ ============= ======
+change                               spread, SS   setup, SS     hold
+==================================== ============ ============= ======
+none (builder bound 30 ps)           35.8         +10.5         +13.4
+builder bound 25 ps                  35.8         same tree     --
+builder bound 20 ps                  35.4         +6.3          +13.5
+sink clusters of 20 um (from 40)     37.7         +12.7         +13.5
+ECO trim, 6 leaf buffers delayed     31.7         +10.5         +13.4
+==================================== ============ ============= ======
+
+The ECO stage now reads the extracted arrivals and delays, by one
+BUFx4f, each leaf buffer whose registers all arrive more than 32 ps
+(``CLOCK_TRIM_SPREAD``) before the latest register. On L13 it delayed
+six leaf buffers, and the registers lie between 280.8 and 312.6 ps at SS
+(31.7 ps) and within 21.5 ps at FF. The routing stayed clean and the
+flow's slacks did not move. The other own checks on L13 gave the figures
+below.
+
+.. code-block:: text
+
+   loops       accumulator +27.5 ps (lane 14), window maximum +54.8 ps (lane 0)
+   cells       83,492 standard cells, SLVT 11.3 %, 99.9 % of flip-flops gated
+   scan        16 chains pass
+   flow gate   setup +10.5 ps, hold +13.4 ps, 0 router violations
+
+16. Clock-gate activity
+=======================
+
+Two mutants of W3 held a clock gate open and changed nothing at the ports
+(survivor 4, a lane gate's test enable inverted, and survivor 91, the
+rotator's ``copy_valid`` of region 0 not reset). ``tb/gate_activity_tb.sv``
+runs the unchanged testbench and counts the edges of all 44 RTL clock
+gates in windows where each unit is idle (``tb/README.rst``, section 5).
+``make gate-activity`` runs it on ``workload``, ``framing`` and
+``resets``. It is an own check and a CI step.
+
+On the RTL every gate shows 0 edges in its windows. With survivor 4 the
+gate of lane 3 toggles in every idle cycle (269,029 edges in
+``workload``), and with survivor 91 the rotator and lanes 0 to 3 see an
+edge at each reset release (35 in ``resets``). Both mutated copies fail
+the check while their bench runs end with BENCH PASS. Sign-off's own
+mutation check does not run this top, so both may still be counted as
+survivors there.
+
+17. Survivor 103
+================
+
+Survivor 103 holds lane 9's ``capture_pass_end`` at 1. The power unit
+reads a beat's pass-end tag only on the row's last beat, which is lane
+0's, so the mutant is expected to change no port. No test can then catch
+it, and a proof was tried instead. The equivalence checker compared the
+RTL with a synthesized copy of the mutant (the stuck value set by a
+parameter on lane 9 only), over the whole block.
+
+========================= ======= =====================================
+mode                      time    verdict
+========================= ======= =====================================
+replace (the CI job)      794 s   inconclusive, no relation found
+reset, both resets held   1,570 s inconclusive, budget used up
+========================= ======= =====================================
+
+Both runs ended with exit 2, which is no proof. The difference lies in
+the alignment of the power unit's lane count with the result chain, an
+invariant that the checker did not find. Survivor 103 stays open.
+
+18. Lane counts
+===============
+
+``model/address_map.py`` passes at 6, 8 and 10 to 15 lanes and fails at
+7 and 9, where the last pass needs a seventeenth block of 120 sequence
+rows in eight macros of two blocks. The sequence store now stops
+elaboration at those counts and outside 6 to 15, with a message that
+names the supported counts. Yosys's SystemVerilog reader stops with it
+at 5, 7, 9 and 16 and elaborates 6, 8 and 10 to 15, and Verilator
+prints it at 7.
