@@ -6,6 +6,7 @@ include flow/config.mk
 -include tools/tools.mk
 -include tools/scan_shift.mk
 -include tools/gate_activity.mk
+-include tools/random_starts.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -ec
@@ -192,6 +193,7 @@ own-checks: $(PNR_DIR)/6_final.odb
 	$(call own_check,scan,$(MAKE) -s scan-shift)
 	$(call own_check,xcheck,$(MAKE) -s xcheck)
 	$(call own_check,gates,$(MAKE) -s gate-activity)
+	$(call own_check,random_starts,$(MAKE) -s random-starts)
 	$(call own_check,bumps,python3 scripts/bump_sources.py --def $(PNR_DIR)/6_final.def --config signoff/coltsfoot.toml --check)
 
 # SIGNOFF_ARGS passes options such as --record or --release.

@@ -160,6 +160,7 @@ module coltsfoot_tb;
   real pclk_half_ns    = PCLK_PERIOD_NS / 2.0;
   real pclk_offset_ns  = 2.9;
   real pclk_stretch_ns = 0.0;
+  real clk_rise_ns     = 0.0;
 
   initial begin
     real period_ns;
@@ -167,20 +168,24 @@ module coltsfoot_tb;
       clk_half_ns = period_ns / 2.0;
     forever begin
       #(clk_half_ns) clk = 1'b1;
+      clk_rise_ns = $realtime;
       #(clk_half_ns) clk = 1'b0;
     end
   end
 
-  // Stretching one high phase moves pclk against clk.
+  // Stretching one high phase moves pclk against clk. A stretch is taken
+  // at the next rising edge, so that one set just after an edge still acts.
   initial begin
     real offset_ns;
+    real stretch_ns;
     if ($value$plusargs("pclk_offset_ns=%f", offset_ns))
       pclk_offset_ns = offset_ns;
     #(pclk_offset_ns);
     forever begin
       #(pclk_half_ns) pclk = 1'b1;
-      #(pclk_half_ns + pclk_stretch_ns) pclk = 1'b0;
+      stretch_ns      = pclk_stretch_ns;
       pclk_stretch_ns = 0.0;
+      #(pclk_half_ns + stretch_ns) pclk = 1'b0;
     end
   end
 
@@ -608,6 +613,7 @@ module coltsfoot_tb;
   int          drops_since_summary  = 0;
   bit          measure_on           = 0;
   longint      last_summary_cycle   = 0;
+  longint      summary_offer_cycle  = 0;
   longint      cycles_per_comb      = 0;
 
   always @(negedge clk) begin
@@ -735,9 +741,10 @@ module coltsfoot_tb;
           else fail($sformatf("report beat changed from %016h to %016h while waiting", report_held_data, report_tdata));
         end
         if (report_tvalid && !report_waiting) begin
-          if (report_tlast && !report_tdata[62])
+          if (report_tlast && !report_tdata[62]) begin
             summaries_offered++;
-          else if (!report_tlast && report_tdata[62])
+            summary_offer_cycle = cycle;
+          end else if (!report_tlast && report_tdata[62])
             drops_offered++;
         end
         if (report_tvalid && report_tready) begin
@@ -795,6 +802,8 @@ module coltsfoot_tb;
   logic         apb_error_log   [APB_SLOTS];
   logic         apb_lost_log    [APB_SLOTS];
   int           apb_waits_log   [APB_SLOTS];
+  longint       apb_access_cycle_log [APB_SLOTS];
+  real          apb_access_phase_log [APB_SLOTS];
   realtime      apb_end_time = 0;
   event         apb_finished_event;
   event         apb_started_event;
@@ -858,6 +867,10 @@ module coltsfoot_tb;
 
   always @(posedge pclk) begin
     if (presetn && apb_phase == 2 && !apb_ended && psel && penable) begin
+      if (apb_waits == 0) begin
+        apb_access_cycle_log[apb_finished % APB_SLOTS] = cycle;
+        apb_access_phase_log[apb_finished % APB_SLOTS] = $realtime - clk_rise_ns;
+      end
       if (pready) begin
         apb_complete(prdata, pslverr, 0);
         apb_ended    = 1;
@@ -1623,6 +1636,215 @@ module coltsfoot_tb;
     note($sformatf("%0d entry snapshots read during the search", rounds));
   endtask
 
+  // ====================================================================
+  // DONE event against its clear
+  // ====================================================================
+
+  // The offset of a trial is the clk cycle in which the summary beat first
+  // waits at the port, less the clk cycle count at the pclk edge that
+  // starts the access phase of an IRQ_STATUS access.
+  localparam int  MEET_TRIALS   = 40;
+  localparam int  MEET_HITS     = 3;
+  localparam real MEET_MARGIN   = 0.05;
+  localparam int  MEET_LOW      = -12;
+  localparam int  MEET_HIGH     = 288;
+
+  // Offset = delay - 12 * lead + meet_base, with the base guessed for the
+  // first trial and then taken from the one before.
+  int  meet_base     = 480;
+  int  meet_number   = 0;
+  bit  meet_done     = 0;
+  bit  meet_watching = 0;
+  bit  meet_fell     = 0;
+
+  always @(posedge pclk)
+    if (meet_watching && irq !== 1'b1)
+      meet_fell = 1;
+
+  // A pclk edge a quarter of a clk period or more from either clk edge. A
+  // stretch of half a clk period moves a bad edge into the good window. The
+  // stretch is set after a falling edge and acts on the next high phase, so
+  // the edge after that one is the first to show it.
+  task automatic meet_align();
+    real phase;
+    forever begin
+      @(posedge pclk);
+      phase = $realtime - clk_rise_ns;
+      if (phase >= 0.5 * clk_half_ns && phase <= 1.5 * clk_half_ns)
+        return;
+      @(negedge pclk);
+      pclk_stretch_ns = clk_half_ns;
+      @(posedge pclk);
+    end
+  endtask
+
+  // One empty occasion whose DONE event meets a read or a DONE clear.
+  // The symbol starts delay clk cycles after the reference pclk edge and
+  // the access is queued lead pclk cycles after it, so the offset moves in
+  // steps of one clk cycle. Valid is 0 where the access edge lies within
+  // MEET_MARGIN of a clk edge.
+  task automatic meet_trial(bit write, int target, output int offset, output bit valid, output bit seen);
+    int     lead;
+    int     delay;
+    int     id;
+    longint offered;
+    real    phase;
+
+    if (write && !meet_done)
+      fatal("coincidence: a clear trial must start with DONE set");
+    if (!write && meet_done) begin
+      write_irq_status(IRQ_DONE, 1'b0);
+      meet_done = 0;
+    end
+
+    lead  = (meet_base - target + 11) / 12;
+    lead  = lead < 0 ? 0 : lead;
+    delay = target - meet_base + 12 * lead;
+    meet_number++;
+    expect_empty_occasion(meet_number, 0);
+    offered = summaries_offered;
+    meet_align();
+    fork
+      begin
+        repeat (delay) @(posedge clk);
+        stream_random(SYMBOL_BEATS, SYMBOL_BEATS - 1, 1, 0);
+      end
+    join_none
+    repeat (lead) @(posedge pclk);
+    id = apb_push(write, IRQ_STATUS_ADDRESS, {29'h0, IRQ_DONE}, APB_OKAY);
+    if (write) begin
+      meet_fell     = 0;
+      meet_watching = 1;
+    end
+
+    // both the access and the summary beat, then irq from the later
+    apb_wait(id);
+    while (summaries_offered <= offered)
+      @(posedge clk);
+    offset = int'(summary_offer_cycle - apb_access_cycle_log[id % APB_SLOTS]);
+    phase  = apb_access_phase_log[id % APB_SLOTS];
+    valid  = phase >= MEET_MARGIN && phase <= 2.0 * clk_half_ns - MEET_MARGIN;
+    meet_base = offset - delay + 12 * lead;
+    wait_expected(2000, "coincidence trial");
+    if (write) begin
+      seen = 1'b0;
+      note($sformatf("coincidence: clear at offset %0d, access edge %0.3f ns after clk", offset, phase));
+    end else begin
+      seen = apb_data(id)[0];
+      meet_done = 1;
+      note($sformatf("coincidence: read at offset %0d, access edge %0.3f ns after clk, DONE %b", offset, phase, seen));
+      expect_irq_within(1'b1, "the DONE event of a coincidence trial");
+    end
+  endtask
+
+  // The clear's result, with irq 4 pclk cycles after the later of the
+  // write and the event, and IRQ_STATUS read back. An access edge near a
+  // clk edge may fall either side of it, so its result is not judged.
+  task automatic meet_result(int offset, int boundary, bit valid);
+    bit          kept;
+    logic [31:0] value;
+    kept = offset >= boundary;
+    if (valid)
+      expect_irq_within(kept, $sformatf("a DONE clear at offset %0d", offset));
+    meet_watching = 0;
+    read_register(IRQ_STATUS_ADDRESS, value);
+    if (!valid) begin
+      note($sformatf("coincidence: clear at offset %0d too near a clk edge, not judged", offset));
+    end else if (offset == boundary) begin
+      assert (value[2:0] == IRQ_DONE && !meet_fell)
+      else fail($sformatf("DONE event and clear in one clk cycle: IRQ_STATUS 0x%08h, irq fell %b", value, meet_fell));
+    end else if (value[2:0] != {2'b00, kept}) begin
+      fail($sformatf("IRQ_STATUS 0x%08h after a DONE clear at offset %0d, boundary %0d", value, offset, boundary));
+    end
+    meet_done = value[0];
+  endtask
+
+  // Reads find the boundary offset, the first at which a read no longer
+  // sees the event. A read and a clear are taken in the same clk cycle of
+  // the handshake, so a clear at the boundary offset meets the event.
+  task automatic sweep_clear_against_done(int number_base);
+    int read_offset [$];
+    bit read_seen   [$];
+    int low;
+    int high;
+    int target;
+    int offset;
+    int hits;
+    int trials;
+    int clears;
+    bit valid;
+    bit seen;
+
+    meet_number = number_base;
+    meet_done   = 1;
+    write_control(0, 1);
+    write_irq_enable(IRQ_DONE, 1'b1);
+
+    // bracket, then halve
+    low    = MEET_LOW;
+    high   = MEET_HIGH;
+    trials = 0;
+    for (int side = 0; side < 2; side++) begin
+      target = side == 0 ? low : high;
+      meet_trial(0, target, offset, valid, seen);
+      trials++;
+      read_offset.push_back(offset);
+      read_seen.push_back(seen);
+      if (side == 0 && !seen)
+        fatal($sformatf("coincidence: a read starting %0d clk cycles after the summary beat missed DONE", -offset));
+      if (side == 1 && seen)
+        fatal($sformatf("coincidence: a read starting %0d clk cycles before the summary beat saw DONE", offset));
+      if (side == 0)
+        low = offset;
+      else
+        high = offset;
+    end
+    while (high - low > 1 && trials < MEET_TRIALS) begin
+      meet_trial(0, (low + high) / 2, offset, valid, seen);
+      trials++;
+      if (!valid)
+        continue;
+      read_offset.push_back(offset);
+      read_seen.push_back(seen);
+      if (seen && offset > low && offset < high)
+        low = offset;
+      else if (!seen && offset > low && offset < high)
+        high = offset;
+    end
+    if (high - low != 1)
+      fatal($sformatf("coincidence: boundary not found in %0d trials (%0d to %0d)", trials, low, high));
+    foreach (read_offset[i])
+      if (read_seen[i] != (read_offset[i] < high))
+        fail($sformatf("coincidence: a read at offset %0d saw DONE %b, boundary %0d", read_offset[i], read_seen[i],
+                       high));
+
+    // clears at the boundary and on both sides of it
+    hits   = 0;
+    clears = 0;
+    while ((hits < MEET_HITS || clears < MEET_HITS + 2) && trials < MEET_TRIALS) begin
+      target = clears == MEET_HITS ? high + 1 : clears == MEET_HITS + 1 ? high - 1 : high;
+      if (!meet_done) begin
+        meet_trial(0, high - 1, offset, valid, seen);
+        trials++;
+        if (valid && seen != (offset < high))
+          fail($sformatf("coincidence: a read at offset %0d saw DONE %b, boundary %0d", offset, seen, high));
+        continue;
+      end
+      meet_trial(1, target, offset, valid, seen);
+      trials++;
+      clears++;
+      meet_result(offset, high, valid);
+      if (valid && offset == high)
+        hits++;
+    end
+
+    note($sformatf("coincidence: boundary offset %0d, %0d trials, %0d clears in the event's clk cycle", high,
+                   trials, hits));
+    $display("FIGURE w1c_coincidence_hits %0d", hits);
+    if (hits == 0)
+      fail("coincidence: no DONE clear met its event in one clk cycle");
+  endtask
+
   task automatic test_apb();
     logic [31:0] value;
     logic [15:0] element;
@@ -1766,9 +1988,12 @@ module coltsfoot_tb;
         fail($sformatf("SEQUENCE[%0d][%0d] reads 0x%08h near an occasion start", groups[n], ks[n],
                        apb_data(ids[n])));
     wait_expected(20000, "occasion with store accesses");
-    occasions_total = 3;
     wait_cycles(200);
-    check_counters(IRQ_DONE);
+
+    // DONE event and its clear in one clk cycle
+    sweep_clear_against_done(3);
+    occasions_total = meet_number;
+    check_counters(meet_done ? IRQ_DONE : 3'b000);
   endtask
 
   // ====================================================================
