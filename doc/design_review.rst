@@ -91,7 +91,8 @@ interface specification is named.
        ``cycles_per_comb - 14,400 * passes_per_comb`` at most 900, with
        goals that pin the pass count to ``ceil(30/lanes)``.
      - ``workload`` figures ``cycles_per_comb``, ``passes_per_comb`` and
-       ``lanes`` (28,861 cycles at 2 passes and 15 lanes)
+       ``lanes`` (28,862 cycles at 2 passes and 15 lanes, and 72,053 at
+       5 passes in one run at 6 lanes, outside CI)
    * - 6
      - With every window a hit and a full table, each choice of entry
        depends on the one before. A 3-stage table at one hit every 3
@@ -177,8 +178,9 @@ interface specification is named.
        ``clk`` cycle, and ``presetn``'s reset state clears the levels
        (interface specification, sections 3.6 and 4.1).
      - ``resets`` with ``presetn`` alone while DONE is set, followed by
-       further occasions. A clear in the same ``clk`` cycle as an event
-       cannot be aimed at from the ports and is not tested
+       further occasions, and ``apb``, which aims DONE clears at the
+       ``clk`` cycle of the DONE event and fails unless it hits that
+       cycle (3 hits)
    * - 14
      - Aggressors that have gone silent keep their entries. Once 16
        silent entries hold a larger filtered power than a live

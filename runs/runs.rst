@@ -419,3 +419,27 @@ elaboration at those counts and outside 6 to 15, with a message that
 names the supported counts. Yosys's SystemVerilog reader stops with it
 at 5, 7, 9 and 16 and elaborates 6, 8 and 10 to 15, and Verilator
 prints it at 7.
+
+19. Bench additions
+===================
+
+An event and a W1C clear of its interrupt class in one ``clk`` cycle are
+now aimed at from the ports (``tb/README.rst``, section 6). The ``apb``
+test finds the cycle in which an empty occasion's DONE event is set by
+halving a bracket of read offsets, then aims three clears at it and one
+at each side. In the sign-off bench the coincidence was hit 3 times
+(``FIGURE w1c_coincidence_hits 3``), and the status and ``irq`` stayed
+set each time. A copy of the registers in which the clear wins failed
+the test with 6 errors, and the bench before this change passed it.
+
+``make random-starts`` runs ``random_start`` and ``workload`` in
+Verilator and in the simulator, and the four-state reset check, from
+seeds 1 to 8 (``tb/README.rst``, section 7). All 40 runs passed on the
+RTL with the assertions held until each unit's first reset. The RTL
+before that change failed at seeds 2 and 3.
+
+The ``workload`` case passed once with the design at 6 lanes (outside
+CI, ``tb/README.rst``, section 8). Its occasions of four comb offsets
+took 288,212 and 288,210 cycles against the bound of 4 x 5 x 14,400 + 900
+= 288,900, which gives 72,053 cycles a comb offset against 72,225. A
+single comb offset's bound, 5 x 14,400 + 900, is 72,900.
