@@ -1,10 +1,10 @@
 ..
    ----------------------------------------------------------------------
-   loop_report.rst  One-cycle loop timing on layout L6e
+   loop_report.rst  One-cycle loop timing on the release layout
    ----------------------------------------------------------------------
 
 ==============================
-One-cycle loop report on L6e
+One-cycle loop report
 ==============================
 
 Two kinds of register loop in the search engine must close in one clk
@@ -45,21 +45,20 @@ uncertainty    the same clock uncertainty on every loop path    an added margin 
 slack          worst setup slack of 0 ps or more                a loop that misses timing
 ============== ================================================ =========================================
 
-2. Result on L6e
+2. Result on L13
 ================
 
-The report was run on the routed database of layout L6e with the router's
-command line from the make include, two threads, and ``PNR_DIR`` set to the
-folder of the L6e run. It passed with no finding and took about 16 s, of which
-11 s were checks. The func constraints with and without the case analysis
-on ``scan_in`` gave the same table. The results are listed in the
+The report was run by ``make loop-report`` on the routed database of layout
+L13, the layout of release 1.0, with its extracted parasitics at SS. It
+passed with no finding, so no timing exception, disabled arc, case analysis
+or added margin covers any loop path. The results are listed in the
 following table.
 
 =============== ======= =========== ====== ========== ============ ==== =========================================
 loops           count   registers   pairs  pins       worst setup  lane worst path
 =============== ======= =========== ====== ========== ============ ==== =========================================
-accumulator     15      56          812    686 to 728 +23.3 ps     3    ``accumulator_q[0]`` to ``accumulator_q[27]``
-window maximum  15      20          48     78 to 84   +61.0 ps     10   ``max_code[10][3]`` to ``clockgate$_535/ENA``
+accumulator     15      56          812    693 to 734 +27.5 ps     14   ``accumulator_q[0]`` to ``accumulator_q[27]``
+window maximum  15      20          48     81 to 84   +54.8 ps     0    ``max_code[0][1]`` to ``clockgate$_505/ENA``
 =============== ======= =========== ====== ========== ============ ==== =========================================
 
 The registers, pairs and pins are counted for one loop. Every loop path
@@ -68,10 +67,13 @@ the func constraints set. The summary lines are shown below.
 
 .. code-block:: text
 
-   loop report: accumulator  15 loops  worst setup slack   23.3 ps (lane 3)
-   loop report: window       15 loops  worst setup slack   61.0 ps (lane 10)
-   loop report: 0 findings, 11 s of checks, report in build/loop_report/l6e_loop_report.txt
+   loop report: accumulator  15 loops  worst setup slack   27.5 ps (lane 14)
+   loop report: window       15 loops  worst setup slack   54.8 ps (lane 0)
+   loop report: 0 findings, 9 s of checks, report in build/pnr/loop_report.txt
    loop report: PASS
+
+The same report gave +23.3 ps and +61.0 ps on layout L6e, on which the
+failing trials below were made.
 
 3. Failing trial
 ================
