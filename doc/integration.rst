@@ -22,8 +22,9 @@ their functional values, the supply bumps over the block, a technology LEF
 that declares the OVERLAP layer (section 2) and the layouts of the two
 SRAM masters (section 9). In return it gets the views of section 9.
 
-The figures below are taken from the routed layout L12 and from the whole
-sign-off run W5 on it. Each table names its run, and the same commands
+The figures below are taken from the routed layout L13, except the IR
+drop and power figures, which come from the whole sign-off run W5 on the
+previous layout L12. Each table names its run, and the same commands
 renew every figure for the final layout.
 
 2. Outline and notch
@@ -49,7 +50,7 @@ wire, strap or pin shape of the block lies in the notch, on any layer.
 A LEF macro has a rectangular SIZE, so the abstract gives the L as OVERLAP
 obstructions, which a placer reads as the macro's real outline, and keeps
 every other obstruction and pin inside them. The lines that do this are
-quoted below from the abstract of layout L12.
+quoted below from the abstract of layout L13.
 
 .. code-block:: text
 
@@ -62,6 +63,7 @@ quoted below from the abstract of layout L12.
        LAYER OVERLAP ;
          RECT 0 0 144.72 72.36 ;
          RECT 0 72.36 289.44 144.72 ;
+       ...
        LAYER M1 ;
          RECT 0 0 144.72 72.36 ;
          RECT 0 72.36 289.44 144.72 ;
@@ -86,7 +88,7 @@ Signal pins are 0.024 um wide. Those on the left edge are M4 shapes 0.084
 um deep that touch the edge. Those on the notch's upper edge are M5
 shapes 0.384 um long that stand 0.08 um above the edge, beyond M5's
 wide-metal spacing to the notch. The pins are listed below by interface,
-as read from the routed DEF of layout L12 by ``scripts/pin_table.py``.
+as read from the routed DEF of layout L13 by ``scripts/pin_table.py``.
 Positions are pin centres along the edge, x on the notch's upper edge and
 y on the left edge, in um from the origin.
 
@@ -179,46 +181,51 @@ APB ports and ``irq``                                     both ``pclk`` ``shift`
 
 In the ``shift`` mode ``scan_en`` is timed as a ``clk`` input against its
 5 ns budget, so its buffer tree to every scan flip-flop and clock gate is
-checked. The budgets come from the Coltsfoot-CLI specification and do not
-change with the layout.
+checked (section 7). The budgets come from the Coltsfoot-CLI specification
+and do not change with the layout.
 
 The top balances its own tree against the block's insertion delay. The
-figures below were read from the routed layout L12 by ``make
+figures below were read from the routed layout L13 by ``make
 clock-report``. They are late arrivals of the rising edge at the clock
 pins, with the 1.05 late derate and the clock pins driven as above, in ps.
 
 ====== ====== ================== ======== ======= ======= =======
 corner clock  sinks              count    min     mean    max
 ====== ====== ================== ======== ======= ======= =======
-SS     clk    registers          16,614   277.3   291.4   308.0
-SS     clk    SRAM macros        16       308.3   332.1   361.9
-SS     pclk   registers          85       144.7   148.8   151.8
-FF     clk    registers          16,614   153.5   167.0   175.3
-FF     clk    SRAM macros        16       175.5   188.0   203.8
-FF     pclk   registers          85       82.2    84.8    90.5
+SS     clk    registers          16,614   280.8   296.3   312.6
+SS     clk    SRAM macros        16       312.8   356.7   372.9
+SS     pclk   registers          85       123.0   126.7   128.0
+FF     clk    registers          16,614   158.6   170.3   180.1
+FF     clk    SRAM macros        16       178.0   203.2   212.5
+FF     pclk   registers          85       68.5    70.9    75.7
 ====== ====== ================== ======== ======= ======= =======
 
+The ECO stage trims the ``clk`` tree on the routed arrivals. Each leaf
+buffer whose registers all arrive more than 32 ps before the latest
+register is delayed by one buffer, so the registers of layout L13 lie
+within 31.7 ps of each other at SS and 21.5 ps at FF.
+
 The FFT's registers that face the tone stream must be clocked close to the
-block's mean ``clk`` arrival at its registers, 291.4 ps at SS and 167.0 ps
+block's mean ``clk`` arrival at its registers, 296.3 ps at SS and 170.3 ps
 at FF. Skew between the two trees comes out of the 270 ps budget.
 
 The Liberty views give the same trees as clock tree paths, from the clock
 pin without a driving cell. Their values at an input transition of 20 ps
-(rising edge, make views on layout L12) and the models' minimum periods
+(rising edge, make views on layout L13) and the models' minimum periods
 are listed below, in ps.
 
 ====== ====== ==================== ==================== ================
 corner clock  min_clock_tree_path  max_clock_tree_path  minimum_period
 ====== ====== ==================== ==================== ================
-SS     clk    242.1                340.9                669.8
-SS     pclk   124.2                140.1                643.3
-FF     clk    135.9                193.4                383.1
-FF     pclk   73.6                 85.3                 331.5
+SS     clk    241.8                348.5                667.7
+SS     pclk   105.4                118.3                652.9
+FF     clk    141.6                200.4                386.0
+FF     pclk   61.2                 71.5                 334.8
 ====== ====== ==================== ==================== ================
 
 The maximum tree path of ``clk`` is set by an SRAM clock pin at both
-corners. The latest SRAM clock pin is 54 ps later than the latest register
-at SS and 29 ps later at FF (table above), so the top must not balance its
+corners. The latest SRAM clock pin is 60 ps later than the latest register
+at SS and 32 ps later at FF (table above), so the top must not balance its
 tree to that figure.
 
 5. Supply and IR drop
@@ -228,7 +235,7 @@ The supply pins ``VDD`` and ``VSS`` are 2 um straps on M9, which run across
 the L and continue the chip grid. They stand in VDD and VSS pairs every
 7.2 um. Over the left half they run from y = 1.071 um to 144.08 um, and
 over the right half from 73.36 um, above the notch, to 144.08 um. The
-straps of layout L12 are listed below.
+straps of layout L13 are listed below.
 
 ======= ===== ====== ========= ================ ========
 net     layer straps width, um centres x, um    step, um
@@ -243,7 +250,7 @@ block so that the bump columns fall on the centres of every sixth M9 strap
 pair and the bump rows lie half a pitch above and below the notch's upper
 edge, as the Coltsfoot-CLI specification, section 6.5, gives them. The
 bumps over the L then stand at the positions below, in um from the
-block's origin, as ``scripts/bump_sources.py`` places them on layout L12.
+block's origin, as ``scripts/bump_sources.py`` places them on layout L13.
 
 ========== ======================================= =======================================
 row, y     VDD bumps, x                            VSS bumps, x
@@ -311,8 +318,23 @@ control the registers directly during test, and while it is low it holds
 ``scan_out`` at 0. Every clock gate is open while ``scan_en`` is high.
 Chains that pass from one clock to the other hold a lockup latch there.
 Chain 0 holds 1,043 flip-flops and one lockup latch, and chains 1 to 15
-hold 1,043 or 1,044 flip-flops each (layout L12). Every flip-flop's scan
+hold 1,043 or 1,044 flip-flops each (layout L13). Every flip-flop's scan
 output is inverted, so a chain of odd length inverts the pattern.
+
+Each ``scan_out`` pin is driven through an AND gate with ``test_mode``,
+which stands still in every test mode, so ``scan_en`` has no path to an
+output port. The ``scan_en`` tree reaches 16,692 scan flip-flops and 790
+clock gates. The layout's constraints time it as a ``clk`` input at the
+core clock, and sign-off times it in the ``shift`` mode against its 5 ns
+budget. Its figures in the ``shift`` mode are listed below, as ``make
+scan-enable-report`` read them from layout L13, in ps.
+
+====== ========================= ================= =================
+corner delay from the port       setup slack       hold slack
+====== ========================= ================= =================
+SS     124 to 399                +4,413            +36.6
+FF     66 to 229                 +4,662            +20.9
+====== ========================= ================= =================
 
 8. Routing over the block
 =========================
@@ -364,7 +386,7 @@ SRAM macro is a cell of its master's name that holds only its outline on
 layer 100/0 (the kit's boundary layer), and the top merges the masters'
 layouts into these cells by name. The kit provides LEF and Liberty for the
 two masters but no GDS, so their layouts come with the memories. The black
-boxes are listed below (layout L12).
+boxes are listed below (layout L13).
 
 ==================== ========= ================
 master               instances size, um
@@ -383,7 +405,7 @@ them.
   delays by 10% instead of 5%. In the Liberty views the maximum clock tree
   path of ``clk`` is set by an SRAM clock pin at SS and at FF, and each
   file lists it in its header. No port arc passes through an SRAM (make
-  views on layout L12), and the SRAM insertion delays of section 4 rest on
+  views on layout L13), and the SRAM insertion delays of section 4 rest on
   the same views.
 - The SRAM power is the estimate of a macro read every cycle, 3.0 mW for
   each ``fakeram7_256x32`` and 5.0 mW for each ``fakeram_256x64``. The
@@ -394,10 +416,10 @@ them.
 - The IR drop is static, with ideal supplies at the bumps of section 5
   (run W5).
 - One set of RC rules serves both corners, so the FF views and figures use
-  the same wire parasitics as the SS ones (layout L12).
+  the same wire parasitics as the SS ones (layout L13).
 - The timing models leave out exceptions written with ``-through`` or
   ``-to``. In the functional constraints these are the bounds of the
   crossings between the clocks. Of the ports, only the APB inputs reach an
   endpoint that such an exception names, and they are launched on
   ``pclk``, which those exceptions do not cover, so no port arc changes
-  (make views on layout L12).
+  (make views on layout L13).
