@@ -445,7 +445,8 @@ limits. Those limits hold the cell ceiling of 160,000 (twice the planned
 count), the periods and uncertainties of the ``func`` and ``shift``
 modes, the port budgets, drivers and loads, the IR limit, the routing
 layers, the SRAM power figures and the throughput goals. The outline
-joined them at RTL freeze as goals in ``signoff/coltsfoot.toml``. The machine signs off
+joined them at RTL freeze as goals on ``die_width_um``, ``die_height_um``
+and ``die_area_um2``. The machine signs off
 about 110,000 synthesized cells in one level, and trial synthesis checks
 that before ``LANES`` is set.
 
@@ -483,12 +484,23 @@ command and then every one of these scripts.
 9. RTL freeze
 =============
 
-RTL freeze is declared at commit d97fb34, the last change to ``rtl/``,
-which took the tone inputs out of the tone writer's clock-gate enable
-after run L8. The outline follows from the figures below at 63% starting
-utilization, and is held by the sign-off goals on ``width_um``,
-``height_um`` and ``die_area_um2``. It does not grow. After freeze an RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit d97fb34, the change to ``rtl/`` that
+took the tone inputs out of the tone writer's clock-gate enable after
+run L8. The outline follows from the figures below at 63% starting
+utilization, and is held by the sign-off goals on ``die_width_um``,
+``die_height_um`` and ``die_area_um2``, which the locked limits now carry.
+It does not grow. After freeze an RTL change needs a reason from a
+report, a review or a failing test. The changes made since are listed
+below. Synthesis still gives 72,208 cells.
+
+=================== ============================================ ===================================
+file                change                                       reason
+=================== ============================================ ===================================
+``power_unit.sv``,  assertions wait for the unit's first reset   assertions fired from random start
+``sweep.sv``                                                     states (``runs/runs.rst``, 19)
+``sequence_store``  elaboration stops at 7 and 9 lanes and       address-map check fails at 7 and 9
+                    outside 6 to 15                              lanes (``runs/runs.rst``, 18)
+=================== ============================================ ===================================
 
 ================================================= ======================
 figure                                            value
