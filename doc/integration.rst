@@ -22,10 +22,9 @@ their functional values, the supply bumps over the block, a technology LEF
 that declares the OVERLAP layer (section 2) and the layouts of the two
 SRAM masters (section 9). In return it gets the views of section 9.
 
-The figures below are taken from the routed layout L13, except the IR
-drop and power figures, which come from the whole sign-off run W5 on the
-previous layout L12. Each table names its run, and the same commands
-renew every figure for the final layout.
+The figures below are taken from the routed layout L13, the layout of
+release 1.0, and from the whole sign-off run W6 on it. Each table names
+its run, and the same commands renew every figure for a new layout.
 
 2. Outline and notch
 ====================
@@ -273,14 +272,14 @@ block's share and its power are listed below.
 figure                                           value        source
 ================================================ ============ ===========
 limit for both levels together, per rail         3%           requirement
-block's drop, bumps to cells, worst rail         1.58%        run W5
-drop on VDD                                      1.55%        run W5
-drop on VSS                                      1.58%        run W5
-left to the levels above, per rail               1.42%        run W5
-block power at TT, workload                      105.57 mW    run W5
-of which SRAM macros                             78.51 mW     run W5
-of which clock                                   4.82 mW      run W5
-of which leakage                                 2.23 mW      run W5
+block's drop, bumps to cells, worst rail         1.59%        run W6
+drop on VDD                                      1.56%        run W6
+drop on VSS                                      1.59%        run W6
+left to the levels above, per rail               1.41%        run W6
+block power at TT, workload                      105.61 mW    run W6
+of which SRAM macros                             78.50 mW     run W6
+of which clock                                   4.76 mW      run W6
+of which leakage                                 2.25 mW      run W6
 ================================================ ============ ===========
 
 The package and bumps must hold their own drop within what is left. The
@@ -410,11 +409,11 @@ them.
 - The SRAM power is the estimate of a macro read every cycle, 3.0 mW for
   each ``fakeram7_256x32`` and 5.0 mW for each ``fakeram_256x64``. The
   block power of section 5, its SRAM share and so the IR drop rest on it
-  (run W5).
+  (run W6).
 - The power comes from a simulation without cell delays, which leaves
-  glitch power out (run W5).
+  glitch power out (run W6).
 - The IR drop is static, with ideal supplies at the bumps of section 5
-  (run W5).
+  (run W6).
 - One set of RC rules serves both corners, so the FF views and figures use
   the same wire parasitics as the SS ones (layout L13).
 - The timing models leave out exceptions written with ``-through`` or

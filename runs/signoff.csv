@@ -2,19 +2,20 @@ name,figure,value
 coltsfoot,bench_cycles_per_comb,28862
 coltsfoot,bench_lanes,15
 coltsfoot,bench_passes_per_comb,2
-coltsfoot,cell_area_um2,13365
+coltsfoot,bench_w1c_coincidence_hits,3
+coltsfoot,cell_area_um2,13409.5
 coltsfoot,core_area_um2,40954.6
 coltsfoot,die_area_um2,41887.8
 coltsfoot,excepted_endpoints,308
-coltsfoot,exceptions,29
-coltsfoot,hold_slack_ns,0.009608
+coltsfoot,exceptions,28
+coltsfoot,hold_slack_ns,0.010753
 coltsfoot,max_delays_ns,21.5288
 coltsfoot,pass_capacity,30
 coltsfoot,pass_spare,15
 coltsfoot,period_ns,0.678168
-coltsfoot,power_mw,105.567
-coltsfoot,setup_slack_ns,0.017142
+coltsfoot,power_mw,105.613
+coltsfoot,setup_slack_ns,0.01989
 coltsfoot,sweep_cycles_per_comb,62
 coltsfoot,synth_cells,72192
-coltsfoot,timed_endpoints,70059
-coltsfoot,wire_length_um,480779
+coltsfoot,timed_endpoints,87541
+coltsfoot,wire_length_um,494976
