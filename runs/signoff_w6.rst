@@ -91,3 +91,28 @@ Against W5 (L12), setup at SS rose from +17.1 to +19.9 ps and hold at FF
 from +9.6 to +10.8 ps. The shift mode now times the scan-enable tree,
 which added 17,482 endpoints, and sign-off counts 28 exceptions where it
 counted 29.
+
+4. Own checks
+=============
+
+``make signoff`` ran the project's own checks after the sign-off command,
+on the same clone and layout, and every one passed. Their main lines are
+listed below.
+
+.. code-block:: text
+
+   floorplan      63.3 % at the start, 0 misses, 790 of 790 gates on scan_en
+   cells          83,492 standard cells, SLVT 11.3 %, 99.9 % of flip-flops gated
+   clocks         clk SS: registers 280.8 to 312.6 ps (31.7), SRAMs +16.4 to +76.6 ps
+                  clk FF: registers 158.6 to 180.1 ps (21.5)
+   scan_enable    SS: 124.4 to 399.1 ps, setup +4,413.3 ps, hold +36.6 ps
+                  FF: 65.9 to 229.0 ps, setup +4,662.3 ps, hold +20.9 ps
+   loops          accumulator +27.5 ps (lane 14), window maximum +54.8 ps (lane 0)
+   scan           16 chains pass
+   xcheck         885 clk and 74 pclk edges checked
+   gates          44 gates, no edge while idle in workload, framing and resets
+   random_starts  40 of 40 runs pass, seeds 1 to 8
+   bumps          VDD 10 bumps, 90 feed points; VSS 10 bumps, 86 feed points
+
+The whole ``make signoff`` took 49 minutes, of which the sign-off command
+took 32 and the random starts 11.
