@@ -443,3 +443,18 @@ CI, ``tb/README.rst``, section 8). Its occasions of four comb offsets
 took 288,212 and 288,210 cycles against the bound of 4 x 5 x 14,400 + 900
 = 288,900, which gives 72,053 cycles a comb offset against 72,225. A
 single comb offset's bound, 5 x 14,400 + 900, is 72,900.
+
+20. Whole sign-off W6 and release run R1
+========================================
+
+The whole run W6 (``runs/signoff_w6.rst``) rebuilt L13 on a clean clone
+of commit 1a8f2fc beside the locked limits and ended SIGNOFF PASS, with
+``lock`` and ``rebuilt`` judged: setup +19.9 ps at SS and hold +10.8 ps
+at FF in func, shift setup +4.31 ns, IR drop 1.59%, power 105.6 mW,
+mutants 93.3%. The project's own checks passed after it. It recorded
+``runs/signoff.csv``.
+
+The release run R1 (``runs/release_1_0.rst``) ran ``--release`` on commit
+1ed466e with the same layout and ended SIGNOFF PASS, 30 checks passed and
+nothing open, ``record`` within 2% of W6 on all 20 figures. Release 1.0
+is that commit.

@@ -8,45 +8,48 @@ AXI4-Stream. It is closed as one flat ASAP7 hard macro, `coltsfoot`, at
 1,474.56 MHz (678.168 ps at SS, 0.63 V, 100 C), with 15 correlation lanes
 and 16 SRAM macros.
 
-The whole sign-off run W6 on the routed layout L13 ended **SIGNOFF
-PASS** (`runs/signoff_w6.rst`), with `lock` judged against the locked
-limits and `signoff/pending` empty. Its DRC ran the deck on 87 of the
-die's 435 windows, and the figures that rest on the SRAMs' typical-only
-views are estimates. The table below gives each target against its
-measured figure.
+Release 1.0 (commit 1ed466e) is signed off: its release run R1
+(`signoff run signoff/coltsfoot.toml --release`, `runs/release_1_0.rst`)
+ended **SIGNOFF PASS** with 30 checks passed, `lock` and `record` among
+them, and nothing open. `signoff/pending` is empty. The DRC deck ran on
+87 of the die's 435 windows, and the figures that rest on the SRAMs'
+typical-only views are estimates. The table below gives each target
+against its measured figure.
 
 ![Layout L13](runs/layout.png)
 
 ## Targets and measured results
 
 Each figure names the run that gave it (`runs/runs.rst` lists the runs).
-Layout L13 is built from commit 1a8f2fc, the whole sign-off run W6 ran on
-a clean clone of that commit (`runs/signoff_w6.rst`), and the release run follows on the commit that records W6.
+Layout L13 is built from commit 1a8f2fc, and the whole sign-off run W6
+ran on a clean clone of that commit (`runs/signoff_w6.rst`), with the
+project's own checks. The release run R1 on commit 1ed466e, the release,
+gave the same sign-off figures on the same layout.
 RTL freeze is at commit d97fb34.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV | 678.168 ps, setup slack >= 0 | +19.9 ps at SS in func; +109.7 ps at TT, +159.2 ps at FF | W6 (sign-off) |
-| hold at SS and FF | >= 0 | +10.8 ps at FF, +20.4 ps at TT, +34.2 ps at SS in func | W6 (sign-off) |
-| scan shift at 100 MHz | setup and hold >= 0 | setup +4.31 ns at SS, hold +10.8 ps at FF | W6 (sign-off) |
+| core clock, SS, 5% OCV | 678.168 ps, setup slack >= 0 | +19.9 ps at SS in func; +109.7 ps at TT, +159.2 ps at FF | W6, R1 (sign-off) |
+| hold at SS and FF | >= 0 | +10.8 ps at FF, +20.4 ps at TT, +34.2 ps at SS in func | W6, R1 (sign-off) |
+| scan shift at 100 MHz | setup and hold >= 0 | setup +4.31 ns at SS, hold +10.8 ps at FF | W6, R1 (sign-off) |
 | scan-enable tree | timed in shift mode | 124 to 399 ps from the port at SS, setup +4,413 ps, hold +36.6 ps at SS and +20.9 ps at FF | L13, `scripts/scan_enable_report.tcl` |
 | cycles per comb offset | <= 14,400 x passes + 900 | 28,862 at 2 passes (62 over); 72,053 at 5 passes and 6 lanes | W6, bench `workload`; 6 lanes outside CI |
 | lanes | 6 to 15 | 15 built; 6, 8 and 10 to 15 elaborate, 7 and 9 stop elaboration | W6; `model/address_map.py` |
 | synthesized cells | about 80,000 placed | 72,208 | S6 |
 | placed cells | about 80,000 | 83,492 after routing and repair | L13, W6 |
 | starting utilization of the L core | 63% | 63.3% at the floorplan, 67.0% after routing | L13, `scripts/floorplan_check.py` |
-| outline | locked at RTL freeze: 289.44 x 144.72 um, 41,887.76 um2 | 289.44 x 144.72 um, notch 144.72 x 72.36 um | W6 goals |
+| outline | locked at RTL freeze: 289.44 x 144.72 um, 41,887.76 um2 | 289.44 x 144.72 um, notch 144.72 x 72.36 um | W6, R1 goals |
 | SLVT share | at most 25% of cells | 17.5% synthesized, 11.3% routed | S6, L13, `scripts/count_cells.py` |
 | clock gating throughout | every unit and SRAM, 95% of flip-flops | 790 gates, 99.9% of 16,698 flip-flops; 44 RTL gates shut while idle | L13, `scripts/count_cells.py`; `make gate-activity` |
-| static IR drop | at most 3% per rail, fed at the bumps | 1.56% VDD, 1.59% VSS (11.1 mV), bumps at 43.2 um | W6 (sign-off) |
-| power at TT, workload | estimate 160 mW | 105.6 mW, of which SRAMs 78.5 mW | W6 (sign-off) |
+| static IR drop | at most 3% per rail, fed at the bumps | 1.56% VDD, 1.59% VSS (11.1 mV), bumps at 43.2 um | W6, R1 (sign-off) |
+| power at TT, workload | estimate 160 mW | 105.6 mW, of which SRAMs 78.5 mW | W6, R1 (sign-off) |
 | routing layers | signals M1 to M7, M8 and M9 supply | M1 pins, wires M2 to M7, M8 and M9 VDD and VSS only | W6, `scripts/floorplan_check.py` |
 | scan | 16 chains, balanced within 5% | 16 chains of 1,043 to 1,044 flip-flops (0.1%), all shift in simulation | L13, `scripts/scan_shift.py` |
 | accumulator and window-maximum loops | setup >= 0 at SS, no exception | +27.5 ps (15 loops), +54.8 ps (15 loops), no exception | L13, `runs/loop_report.rst` |
 | clock tree | one tree a clock, skew bounded | clk 296 ps mean at SS, registers within 31.7 ps, SRAMs +16 to +77 ps | L13, `scripts/clock_report.tcl` |
 | control outputs after reset | never unknown | none unknown in four states, none from 8 random starts | `make xcheck`, `make random-starts` |
-| coverage and mutants | 90% of lines and branches | lines 99.8%, branches 99.6%; mutants 93.3% | W6 (sign-off) |
-| DRC | no class beyond a stock block's | 0 beyond the stock classes (87 of 435 windows) | W6 (sign-off) |
+| coverage and mutants | 90% of lines and branches | lines 99.8%, branches 99.6%; mutants 93.3% | W6, R1 (sign-off) |
+| DRC | no class beyond a stock block's | 0 beyond the stock classes (87 of 435 windows) | W6, R1 (sign-off) |
 
 The SRAM timing and power views are typical-only abstracts, so every
 figure that rests on them (paths into and out of the macros, power and IR
@@ -55,8 +58,14 @@ block is one flat level.
 
 ## Release 1.0
 
-Release 1.0 is cut from the commit that records W6, once the release run
-(`signoff run signoff/coltsfoot.toml --release`) has passed on it.
+| item | value |
+|---|---|
+| release | 1.0 |
+| commit | 1ed466e |
+| layout | L13, rebuilt from committed files on a clean clone |
+| verdict | SIGNOFF PASS, 30 passed, 4 not applicable (frozen, antenna, levels, faults), nothing open (run R1) |
+| own checks | all passed on the same layout (run W6) |
+| open | the items listed under open items and weaknesses below |
 
 The hand-off views are built by `make views` from the routed database:
 the abstract LEF with the L outline, Liberty at SS and FF, the routed
