@@ -9,7 +9,7 @@ GATE_REPLACE  ?=
 # A file named in GATE_REPLACE stands in for the RTL file of the same
 # name, so that a changed copy runs without touching rtl/.
 GATE_RTL       = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(GATE_REPLACE)),$(file)))
-GATE_SIM       = $(SIM_RUN) --cache $(GATE_DIR)/cache --seed $(BENCH_SEED) -Itb --top gate_activity_tb
+GATE_SIM       = $(SIM_RUN) --cache $(GATE_DIR)/cache --seed $(BENCH_SEED) -I$(BENCH_DIR) --top gate_activity_tb
 
 .PHONY: gate-activity
 
@@ -23,7 +23,7 @@ gate-activity:
 	  log=$(GATE_DIR)/$$test.log; \
 	  start=$$(date +%s); \
 	  $(GATE_SIM) $(addprefix -v ,$(CELL_MODELS)) $(GATE_RTL) $(MACRO_MODELS) \
-	    tb/coltsfoot_tb.sv tb/gate_activity_tb.sv +test=$$test > $$log 2>&1 && status=0 || status=$$?; \
+	    $(BENCH_DIR)/coltsfoot_tb.sv $(BENCH_DIR)/gate_activity_tb.sv +test=$$test > $$log 2>&1 && status=0 || status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  grep -h '^GATE' $$log | grep -v ' pass$$' || true; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log \

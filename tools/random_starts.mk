@@ -28,13 +28,13 @@ endef
 .PHONY: random-starts
 
 # Verilator build of the bench
-$(RANDOM_BENCH): $(RTL_FILES) $(MACRO_MODELS) tb/coltsfoot_tb.sv
+$(RANDOM_BENCH): $(RTL_FILES) $(MACRO_MODELS) $(BENCH_DIR)/coltsfoot_tb.sv
 	@mkdir -p $(RANDOM_DIR)/verilator/obj
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I$(BENCH_DIR) \
 	  --x-initial unique --x-assign unique --top-module coltsfoot_tb -j $(RANDOM_THREADS) \
 	  --output-groups $(RANDOM_THREADS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --Mdir $(RANDOM_DIR)/verilator/obj -o ../bench \
-	  $(addprefix -v ,$(CELL_MODELS)) $(MACRO_MODELS) $(RTL_FILES) tb/coltsfoot_tb.sv \
+	  $(addprefix -v ,$(CELL_MODELS)) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_DIR)/coltsfoot_tb.sv \
 	  > $(RANDOM_DIR)/verilator/build.log 2>&1 || { tail -n 20 $(RANDOM_DIR)/verilator/build.log; exit 1; }
 
 # Each seed runs every test in both simulators, then the reset check.
@@ -48,12 +48,12 @@ random-starts: $(RANDOM_BENCH)
 	      > $$log 2>&1 || status=$$?; \
 	    $(call random_verdict,verilator $$test $$seed,BENCH); \
 	    log=$(RANDOM_DIR)/poppy/$$test.$$seed.log; status=0; \
-	    $(RANDOM_SIM) --seed $$seed --two-state=random:$$seed -Itb --top coltsfoot_tb tb/coltsfoot_tb.sv \
+	    $(RANDOM_SIM) --seed $$seed --two-state=random:$$seed -I$(BENCH_DIR) --top coltsfoot_tb $(BENCH_DIR)/coltsfoot_tb.sv \
 	      +test=$$test +seed=$$seed > $$log 2>&1 || status=$$?; \
 	    $(call random_verdict,poppy $$test $$seed,BENCH); \
 	  done; \
 	  log=$(RANDOM_DIR)/poppy/xcheck.$$seed.log; status=0; \
-	  $(RANDOM_SIM) --seed $$seed --two-state=random:$$seed --top reset_xcheck_tb tb/reset_xcheck_tb.sv \
+	  $(RANDOM_SIM) --seed $$seed --two-state=random:$$seed --top reset_xcheck_tb $(BENCH_DIR)/reset_xcheck_tb.sv \
 	    > $$log 2>&1 || status=$$?; \
 	  $(call random_verdict,poppy xcheck $$seed,XCHECK); \
 	done

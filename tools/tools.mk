@@ -34,6 +34,8 @@ endif
 # Simulation (poppy)
 # ======================================================================
 
+# The release 1.1 ECO runs the same targets on its patched copy.
+BENCH_DIR      ?= tb
 BENCH_TOP      ?= coltsfoot_tb
 BENCH_TEST     ?= workload
 BENCH_SEED     ?= 1
@@ -47,7 +49,7 @@ XCHECK_LOG     ?= build/xcheck/xcheck.log
 # simulator's own default of 1ns/1ns rounds the bench's 339 ps half
 # period to 0, and the clock then toggles at time 0 without end.
 SIM_RUN = poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --timescale 1ns/1ps
-SIM     = $(SIM_RUN) --seed $(BENCH_SEED) -Itb --top $(BENCH_TOP)
+SIM     = $(SIM_RUN) --seed $(BENCH_SEED) -I$(BENCH_DIR) --top $(BENCH_TOP)
 
 .PHONY: bench xcheck equiv
 
@@ -57,7 +59,7 @@ BENCH_LOG      ?= build/bench/bench.log
 # way, so the verdict is read from its last line.
 bench:
 	@mkdir -p $(dir $(BENCH_LOG))
-	$(SIM) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(MACRO_MODELS) tb/coltsfoot_tb.sv +test=$(BENCH_TEST) \
+	$(SIM) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_DIR)/coltsfoot_tb.sv +test=$(BENCH_TEST) \
 	  2>&1 | tee $(BENCH_LOG)
 	@grep -q '^BENCH PASS' $(BENCH_LOG)
 
@@ -65,7 +67,7 @@ bench:
 xcheck:
 	@mkdir -p $(dir $(XCHECK_LOG))
 	$(SIM_RUN) --top reset_xcheck_tb $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(MACRO_MODELS) \
-	  tb/reset_xcheck_tb.sv 2>&1 | tee $(XCHECK_LOG)
+	  $(BENCH_DIR)/reset_xcheck_tb.sv 2>&1 | tee $(XCHECK_LOG)
 
 # ======================================================================
 # Equivalence (eqcheck)
