@@ -142,12 +142,20 @@ runs/layout.png: $(PNR_DIR)/6_final.odb scripts/layout_picture.py
 	  -rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ -rd width=1200 > $(PNR_DIR)/logs/picture.log 2>&1
 
 -include flow/views.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------
 # Checks and sign-off
 # ----------------------------------------------------------------------
 
-FLOORPLAN_CHECK = python3 scripts/floorplan_check.py --start $(PNR_DIR)/1_5_scan_swap.def
+FLOORPLAN_START ?= $(PNR_DIR)/1_5_scan_swap.def
+FLOORPLAN_CHECK  = python3 scripts/floorplan_check.py --start $(FLOORPLAN_START)
+
+# The reports and own checks read the layout in PNR_DIR. The release 1.1
+# ECO runs them on its own layout with FINAL_DB empty, so that make does
+# not rebuild that layout by the release's stages.
+FINAL_DB       ?= $(PNR_DIR)/6_final.odb
+SIGNOFF_CONFIG ?= signoff/coltsfoot.toml
 
 check: $(PNR_DIR)/2_2_place.odb
 	$(FLOORPLAN_CHECK) --placed $(PNR_DIR)/2_2_place.def
@@ -157,10 +165,10 @@ early: $(PNR_DIR)/2_2_place.odb
 
 # The loop report and the clock report read the routed database with the
 # functional constraints, one corner a session.
-loop-report: $(PNR_DIR)/6_final.odb
+loop-report: $(FINAL_DB)
 	LOOP_SDC=constraints/func.sdc $(PNR) scripts/loop_report.tcl
 
-clock-report: $(PNR_DIR)/6_final.odb
+clock-report: $(FINAL_DB)
 	for corner in ss ff; do \
 	  SDC_FILE=constraints/func.sdc REPORT_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
 	    > $(PNR_DIR)/logs/clock_report_$$corner.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/clock_report_$$corner.log; exit 1; }; \
@@ -169,7 +177,7 @@ clock-report: $(PNR_DIR)/6_final.odb
 
 # The scan-enable tree in the shift mode, with scan_en free, one corner a
 # session.
-scan-enable-report: $(PNR_DIR)/6_final.odb
+scan-enable-report: $(FINAL_DB)
 	for corner in ss ff; do \
 	  SDC_FILE=constraints/shift.sdc REPORT_CORNER=$$corner $(PNR) scripts/scan_enable_report.tcl \
 	    > $(PNR_DIR)/logs/scan_enable_report_$$corner.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/scan_enable_report_$$corner.log; exit 1; }; \
@@ -184,7 +192,7 @@ define own_check
 	@$(2) || { grep -q '^$(1) ' signoff/pending && echo "$(1): miss listed in signoff/pending"; }
 endef
 
-own-checks: $(PNR_DIR)/6_final.odb
+own-checks: $(FINAL_DB)
 	$(call own_check,floorplan,$(FLOORPLAN_CHECK) --placed $(PNR_DIR)/6_final.def)
 	$(call own_check,cells,python3 scripts/count_cells.py $(PNR_DIR)/6_final.v --max-slvt 0.25 --min-gated $(MIN_GATED_SHARE))
 	$(call own_check,clocks,$(MAKE) -s clock-report)
@@ -194,14 +202,16 @@ own-checks: $(PNR_DIR)/6_final.odb
 	$(call own_check,xcheck,$(MAKE) -s xcheck)
 	$(call own_check,gates,$(MAKE) -s gate-activity)
 	$(call own_check,random_starts,$(MAKE) -s random-starts)
-	$(call own_check,bumps,python3 scripts/bump_sources.py --def $(PNR_DIR)/6_final.def --config signoff/coltsfoot.toml --check)
+	$(call own_check,bumps,python3 scripts/bump_sources.py --def $(PNR_DIR)/6_final.def --config $(SIGNOFF_CONFIG) --check)
 
 # SIGNOFF_ARGS passes options such as --record or --release.
 SIGNOFF_ARGS ?=
 
+# Release 1.0 and then the release 1.1 ECO on its routed database
 signoff: gds views
 	signoff run signoff/coltsfoot.toml $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
 
 ci-flow: $(PNR_DIR)/6_final.odb
 	$(FLOORPLAN_CHECK) --placed $(PNR_DIR)/6_final.def
@@ -215,8 +225,8 @@ ci-flow: $(PNR_DIR)/6_final.odb
 # The function checks, the four-state reset check, the flow at full
 # size through detailed routing and the ECO stage, the scan shift
 # simulation of the routed netlist, the early sign-off on the placed
-# design, and equivalence of the routed netlist with the RTL. Each step
-# stops the run on a failure.
+# design, equivalence of the routed netlist with the RTL, and the
+# release 1.1 ECO on that layout. Each step stops the run on a failure.
 CI_SIGNOFF := build/signoff/ci
 
 ci:
@@ -229,7 +239,8 @@ ci:
 	$(MAKE) scan-shift
 	signoff run signoff/coltsfoot.toml --early $(PNR_DIR)/2_2_place.def -j 8 --out $(CI_SIGNOFF)/early
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_final.v
-	@echo "10 passed, 0 failed"
+	$(MAKE) ci-eco
+	@echo "11 passed, 0 failed"
 
 clean:
 	rm -rf $(PNR_DIR) build/synth

@@ -269,7 +269,8 @@ integer) and an age. A hit with key ``K``, delay ``d`` and power
    ``K``, ``d`` and ``y = x``.
 3. Otherwise the entry with the smallest ``y`` (the lowest-numbered one
    where several are equal) is replaced by ``K``, ``d`` and ``y = x`` when
-   ``x`` is larger than its ``y``.
+   ``x`` is larger than its ``y``. From release 1.1 this sets the EVICT
+   bit of IRQ_STATUS (section 3.6).
 4. Otherwise the hit is dropped and counted.
 
 In cases 1 to 3 the entry's age becomes 0 and it is marked as hit in this
@@ -323,8 +324,10 @@ offset         name             access reset       fields
                                                    active), [1] HALF0_FULL,
                                                    [2] HALF1_FULL
 0x000C         IRQ_STATUS       RW1C   0           [0] DONE, [1] FRAMING,
-                                                   [2] DROP
-0x0010         IRQ_ENABLE       RW     0           [2:0], as IRQ_STATUS
+                                                   [2] DROP, [3] EVICT
+                                                   (from release 1.1)
+0x0010         IRQ_ENABLE       RW     0           [3:0], as IRQ_STATUS
+                                                   ([2:0] in release 1.0)
 0x0014         OCCASIONS        RO     0           [15:0] occasions ended
                                                    since ``rst_n``
 0x0018         FRAMING_ERRORS   RO     0           [15:0] framing errors,
@@ -401,8 +404,13 @@ of lanes ``4q + 2`` and ``4q + 3``. Rows 240 to 255 and lane codes above
 
 Each IRQ_STATUS bit is a sticky level in the ``clk`` domain. DONE is set
 when an occasion's summary beat is queued, FRAMING when a framing error is
-counted, and DROP when a hit is dropped. A write of 1 clears a bit, and an
-event in the same ``clk`` cycle as the clear wins. ``irq`` is the OR of
+counted, and DROP when a hit is dropped. From release 1.1, EVICT is set
+when a hit replaces a valid entry of the aggressor table (case 3 of
+section 2.8), in the ``clk`` cycle in which the entry is written, and
+ahead of the hit's report beat. An update (case 1), an allocation
+(case 2) and a dropped hit (case 4) leave it unchanged. A write of 1
+clears a bit, and an event in the same ``clk`` cycle as the clear wins.
+``irq`` is the OR of
 the synchronized IRQ_STATUS bits that IRQ_ENABLE selects. It rises within
 4 ``pclk`` cycles of the event, and falls within 4 ``pclk`` cycles after
 the clearing write completes. A read of IRQ_STATUS returns the ``clk``
@@ -454,6 +462,13 @@ ENTRY read and a hit to the same entry in one   The read sees the entry before t
 ``clk`` cycle
 IRQ_STATUS clear and an event of the same class The bit stays set.
 in one ``clk`` cycle
+IRQ_STATUS clear of EVICT and a replacement in  EVICT stays set (from release 1.1).
+one ``clk`` cycle
+IRQ_STATUS clear of EVICT and a replacement of  EVICT is set again by the later replacement
+a later hit                                     (from release 1.1).
+Replacement in the ``clk`` cycle in which       EVICT is cleared (from release 1.1). The
+``rst_n`` or the synchronized ``presetn``       reset wins.
+clears IRQ_STATUS
 Symbol arriving while another is searched       Written into the free half; searched after
                                                 the current occasion. With no half free,
                                                 ``tone_tready`` stays low.

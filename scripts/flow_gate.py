@@ -18,6 +18,7 @@ parser.add_argument("--log", required=True, help="log of the finish stage")
 parser.add_argument("--stage", default="5_finish", help="stage name in its figures lines")
 parser.add_argument("--drc", required=True, help="router checker report")
 parser.add_argument("--pending", required=True, help="pending list")
+parser.add_argument("--name", default="coltsfoot", help="configuration name in the pending keys")
 arguments = parser.parse_args()
 
 pending = set()
@@ -48,11 +49,11 @@ misses = []
 for name in ("setup_wns_ss", "hold_wns_ff"):
     if name not in figures:
         misses.append(f"{name} missing from the figures of {arguments.stage}")
-    elif figures[name] < 0 and "coltsfoot:slack" not in pending:
-        misses.append(f"{name} {figures[name]} ps is negative and coltsfoot:slack is not pending")
+    elif figures[name] < 0 and f"{arguments.name}:slack" not in pending:
+        misses.append(f"{name} {figures[name]} ps is negative and {arguments.name}:slack is not pending")
 
-if violations and "coltsfoot:routing" not in pending:
-    misses.append(f"{violations} router violations and coltsfoot:routing is not pending")
+if violations and f"{arguments.name}:routing" not in pending:
+    misses.append(f"{violations} router violations and {arguments.name}:routing is not pending")
 
 for name in ("setup_wns_ss", "setup_tns_ss", "hold_wns_ff"):
     if name in figures:
