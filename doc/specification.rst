@@ -65,7 +65,8 @@ result chain        captures each lane's sums at bin end and shifts them       1
                     the 63-bit sum of each lane
 ``profile``         4 macros, four codes a row                                 1 read
 ``sweep``           window maxima, threshold product ``T * S``, exact compare  4
-``aggressor_table`` 16 entries, match, allocate, replace, filter and age       2 a hit
+``aggressor_table`` 16 entries, match, allocate, replace, filter and age,      2 a hit
+                    the EVICT event at a replacement (from release 1.1)
 ``report_stream``   32-beat queue and AXI4-Stream master                       1
 ``apb_bridge``      APB3 slave in ``pclk`` and the request handshake           2 flops each way
 ``core_registers``  registers in ``clk``, the far end of the handshake         2 flops each way
@@ -229,7 +230,8 @@ acknowledge, with read data and  ``clk`` to      2-flop synchronizer on the ackn
 error held stable                ``pclk``        data qualified by it
 IRQ_STATUS bits                  ``clk`` to      one sticky level a class in ``clk``, each
                                  ``pclk``        synchronized by 2 flops and used directly as the
-                                                 interrupt status
+                                                 interrupt status (three classes in release 1.0,
+                                                 four from release 1.1)
 reset state of each domain       both ways       2-flop synchronizer
 ``rst_n``, ``presetn``           pin to domain   reset synchronizer, asserted asynchronously and
                                                  released on the domain's clock
@@ -516,3 +518,67 @@ outline, bounding box ``W x H``                   289.44 x 144.72 um
 notch ``W/2 x H/2``                               144.72 x 72.36 um
 die area of the L                                 31,416 um^2
 ================================================= ======================
+
+10. Release 1.1
+===============
+
+Release 1.1 adds the EVICT interrupt class of the interface
+specification, sections 2.8, 3.2, 3.6 and 4.2. Stage B of the aggressor
+table raises the event in the cycle in which a replacement writes its
+entry (``b_valid`` and ``b_replace``), and the register file holds it as
+IRQ_STATUS bit 3, which opens the register file's clock gate, clears as
+the other bits do and crosses to ``pclk`` through a fourth ``sync_bit``.
+IRQ_ENABLE grows to 4 bits. No port, report beat or other field changes.
+
+10.1 Method
+-----------
+
+Release 1.0 stays as it is. ``rtl/``, ``model/`` and ``tb/`` hold release
+1.0, and the changes are patches in ``eco/`` that make applies to a copy
+under ``build/eco/src`` (``make eco-source``). The copy is synthesized
+with release 1.0's script (``make eco-synth``), and that netlist is the
+reference for equivalence.
+
+The ECO stage (``flow/eco_evict.tcl``, ``make eco-stage``) starts from
+release 1.0's routed database. It finds each register and port by name,
+takes the shared terms (clear strobe, reset terms, APB select and hold)
+from the gates of bit 2, checks the cell type of every gate it reads from,
+and stops where one differs. The new gates are set out below. Every cell
+of the start database is locked and excluded from repair, fill and decap
+cells within ``ECO_FILL_WINDOW`` (3 um) of a new cell's start point give
+way to the legalizer, and only the touched nets lose their wires and are
+routed again. Repair runs with release 1.0's ECO settings.
+
+================================= ============================================ =====
+function                          gates                                        cells
+================================= ============================================ =====
+EVICT event and its complement    NOR2, OR2 of ``b_valid`` and ``b_replace``   2
+IRQ_STATUS bit 3 next state       copy of bit 2's INV(AO331), write data INV   3
+IRQ_STATUS read, register_read[3] DECODE, index 3 and threshold decode,        13
+                                  AO31 into the old next state
+register file clock gate enable   OR3 of the old enable, the event and bit 3   2
+                                  while the APB side is in reset
+synchronizer                      two NOR2 as for bit 2                        2
+IRQ_ENABLE bit 3                  copy of bit 2's AO32, INV                    2
+``irq``                           OA21 ahead of the old NOR2                   1
+PRDATA[3]                         AO31 into the old next state                 1
+new flip-flops                    SDFHx1 on the neighbour's clock leaf         4
+================================= ============================================ =====
+
+Each new flip-flop takes the clock net, scan enable and chain position of
+its bit 2 neighbour and enters the chain just ahead of it, so it is
+behind the same clock gate, and the synchronizer stays a pair of
+adjacent flops that no chain ends on.
+
+10.2 Sign-off
+-------------
+
+``signoff/coltsfoot_eco.toml`` includes the same locked limits and holds a
+``[frozen]`` table whose start is release 1.0's routed DEF. It keeps ports,
+pins, pin order, outline, placement and the clock tree. The four new
+flip-flops are its only exceptions, since they are new sinks on the tree.
+Its goals bound ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``nets_rerouted``. ``scripts/eco_bounds.py`` derives them before the run
+from the patch's gate count, which is the difference between the two
+synthesized netlists.
+

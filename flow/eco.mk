@@ -16,7 +16,7 @@ ECO_SOURCES    := $(RELEASE_RTL) $(wildcard model/*.py) $(wildcard tb/*.sv tb/*.
 ECO_RTL_FILES  := $(addprefix $(ECO_SRC)/,$(RELEASE_RTL))
 ECO_SIGNOFF    := build/signoff/coltsfoot_eco
 
-.PHONY: eco-source eco-synth eco-stage eco-gds eco-views eco-signoff eco-checks ci-eco
+.PHONY: eco-source eco-synth eco-bounds eco-stage eco-gds eco-views eco-signoff eco-checks ci-eco
 
 # ----------------------------------------------------------------------
 # Patched copy
@@ -48,6 +48,12 @@ $(ECO_NETLIST): $(ECO_SRC)/applied tools/synth.tcl constraints/func.sdc design.j
 endif
 
 eco-synth: $(ECO_NETLIST)
+
+# The change bounds of the ECO's sign-off follow from the patch's gate
+# count, taken before the ECO stage runs.
+eco-bounds: $(NETLIST) $(ECO_NETLIST)
+	python3 scripts/eco_bounds.py --release $(NETLIST) --patched $(ECO_NETLIST) \
+	  --out signoff/coltsfoot_eco.goals.toml
 
 # ----------------------------------------------------------------------
 # ECO stage on release 1.0's routed database

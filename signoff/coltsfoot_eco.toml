@@ -2,7 +2,7 @@
 # coltsfoot_eco.toml  Sign-off of release 1.1, the EVICT interrupt ECO
 # ----------------------------------------------------------------------
 
-include = "signoff/coltsfoot.limits.toml"
+include = ["signoff/coltsfoot.limits.toml", "signoff/coltsfoot_eco.goals.toml"]
 design  = "eco/design.json"
 
 # The patched copy and its synthesis are made by make eco-synth, the
