@@ -422,3 +422,83 @@ them.
   endpoint that such an exception names, and they are launched on
   ``pclk``, which those exceptions do not cover, so no port arc changes
   (make views on layout L13).
+
+11. Release 1.1
+===============
+
+Release 1.1 adds the EVICT interrupt. A hit that replaces a valid entry of
+the aggressor table sets bit 3 of IRQ_STATUS, and bit 3 of IRQ_ENABLE lets
+it drive ``irq``, as the Coltsfoot-CLI interface specification gives in
+sections 3.2 and 3.6. Both bits reset to 0, so ``irq`` behaves as in
+release 1.0 until software sets the new enable bit. No port, register
+address, clock or budget of section 4 changes.
+
+The change is a functional ECO on the routed database of layout L13, which
+adds the EVICT status flip-flop, its synchronizer, the enable bit and their
+logic (30 placed cells) and routes them in place. The result is layout E1.
+Its views were built by ``make eco-views``, which runs the build of section
+9 on layout E1, in run V11. A second build gave the same files byte for
+byte.
+
+The abstract of run V11 equals that of layout L13 byte for byte, header
+included. The outline and notch of section 2, the pins and corridors of
+section 3, the M9 supply straps of section 5 and the obstructions of
+section 8 are therefore unchanged, and so is the pin table.
+
+The timing models change on the APB side only. The arcs whose largest
+change anywhere in their tables exceeds both 1% and 0.5 ps at either
+corner are listed below, with ``irq`` and the other outputs for
+comparison, as run V11 less layout L13, in ps. Each figure is the signed
+change at the table point where the change is largest. Arcs of ``clk``
+and of its ports move by 0.2 ps at most.
+
+=============================== ===================== ======= =======
+port                            arc                   SS      FF
+=============================== ===================== ======= =======
+``pwdata[3]``                   hold                  +17.7   +8.3
+``pwdata[3]``                   setup                 +7.4    +4.6
+``pwdata``, other bits          hold                  +6.8    +3.1
+``pwdata``, other bits          setup                 -7.6    -3.5
+``pwrite``                      hold                  +5.7    +2.5
+``pwrite``                      setup                 +6.6    +3.8
+``psel``                        hold                  -11.0   -3.7
+``paddr``                       hold                  -2.2    -0.9
+``penable``                     hold                  +1.1    +0.3
+``prdata[3]``                   clock to output       +2.6    +1.5
+``pclk``                        max_clock_tree_path   +2.6    +1.5
+``irq``                         clock to output       +1.1    +0.5
+``prdata``, other bits          clock to output       +1.8    +0.8
+``pready``                      clock to output       +2.4    +1.2
+``pslverr``                     clock to output       +0.8    +0.4
+=============================== ===================== ======= =======
+
+The ``irq`` arcs and every output arc except ``prdata[3]`` stay within 1%.
+``pwdata[3]`` now also feeds the new enable bit, and the latest ``pclk``
+arrival is later with the new sinks on the tree. The clock tree paths and
+minimum periods of section 4 become the ones below, at an input
+transition of 20 ps (rising edge, run V11), in ps. Those of ``clk`` do
+not change.
+
+====== ====== ==================== ==================== ================
+corner clock  min_clock_tree_path  max_clock_tree_path  minimum_period
+====== ====== ==================== ==================== ================
+SS     pclk   106.2                120.9                652.0
+FF     pclk   61.6                 73.0                 333.3
+====== ====== ==================== ==================== ================
+
+The ``pclk`` register nearest the tree's mean arrival, from which the port
+delays of section 4 are counted, is now ``bridge.pslverr`` instead of
+``bridge.request_write_data[3]`` (the constraints written in run V11). The
+budgets themselves do not change.
+
+A top that integrates release 1.1 uses the views below. The netlist,
+parasitics, constraints and GDS are rebuilt in ``build/eco/pnr/views/``
+by ``make eco-views``, as section 9 describes for release 1.0.
+
+======================================== =======================================
+file                                     contents
+======================================== =======================================
+``views/coltsfoot.lef``                  abstract, the same file as release 1.0
+``views/release_1_1/coltsfoot_ss.lib``   timing model at SS, run V11
+``views/release_1_1/coltsfoot_ff.lib``   timing model at FF, run V11
+======================================== =======================================

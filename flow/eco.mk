@@ -16,7 +16,7 @@ ECO_SOURCES    := $(RELEASE_RTL) $(wildcard model/*.py) $(wildcard tb/*.sv tb/*.
 ECO_RTL_FILES  := $(addprefix $(ECO_SRC)/,$(RELEASE_RTL))
 ECO_SIGNOFF    := build/signoff/coltsfoot_eco
 
-.PHONY: eco-source eco-synth eco-bounds eco-stage eco-gds eco-views eco-signoff eco-checks ci-eco
+.PHONY: eco-source eco-synth eco-bounds eco-stage eco-gds eco-views eco-views-commit eco-signoff eco-checks ci-eco
 
 # ----------------------------------------------------------------------
 # Patched copy
@@ -109,6 +109,11 @@ eco-checks: $(ECO_PNR_DIR)/6_final.odb $(ECO_SRC)/applied
 
 eco-views: $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.gds
 	$(ECO_ON_LAYOUT) views
+
+# The abstract stays release 1.0's, so only the timing models are renewed.
+eco-views-commit:
+	@mkdir -p views/release_1_1
+	cp $(ECO_PNR_DIR)/views/coltsfoot_ss.lib $(ECO_PNR_DIR)/views/coltsfoot_ff.lib views/release_1_1/
 
 # ----------------------------------------------------------------------
 # Continuous integration and sign-off of the ECO

@@ -15,15 +15,24 @@ VIEW_SCRIPTS   := flow/views.tcl scripts/lef_outline.py scripts/lef_check.py scr
                   scripts/black_box_gds.py scripts/pin_table.py
 
 # A layout copied without its stage stamps is taken as it stands, so
-# that make does not rebuild it from synthesis.
+# that make does not rebuild it from synthesis. So is a layout named with
+# FINAL_DB empty, as the release 1.1 ECO names its own. A 6_final.md5 left
+# in the ECO's folder would otherwise send make through the release's
+# stage rules, which rebuild release 1.0's layout over the ECO's.
+FINAL_DB ?= $(PNR_DIR)/6_final.odb
+ifneq ($(FINAL_DB),)
 ifneq ($(wildcard $(PNR_DIR)/6_final.md5),)
 views: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
+endif
 endif
 
 # One router session for each corner and set of constraints. The
 # parasitics are read ahead of the constraints, as sign-off reads them,
 # so setup.tcl gets an empty file. The threads are set here and not in
-# the stage stamps.
+# the stage stamps. The value is private to this target, so that the
+# stamps of the stages that views waits for keep the stages' own.
+views: private THREADS = $(VIEW_THREADS)
+
 define view_session
 	SDC_FILE=$(VIEW_RAW)/empty.sdc VIEW_SDC=$(3) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(VIEW_DIR) \
 	  THREADS=$(VIEW_THREADS) $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_$(1)_$(2).log 2>&1 \

@@ -175,3 +175,22 @@ names  = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", 
           "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
           "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no writable register field lies above bit 15"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Written by make eco-views from the ECO's routed database. The abstract
+# is release 1.0's file, so the ECO keeps pins and outline, and the
+# timing models are renewed in views/release_1_1 by make eco-views-commit.
+[[rebuilt]]
+committed = "views/coltsfoot.lef"
+built     = "build/eco/pnr/views/coltsfoot.lef"
+
+[[rebuilt]]
+committed = "views/release_1_1/coltsfoot_ss.lib"
+built     = "build/eco/pnr/views/coltsfoot_ss.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/coltsfoot_ff.lib"
+built     = "build/eco/pnr/views/coltsfoot_ff.lib"
