@@ -45,5 +45,39 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-view.zoom_fit()
+# Optional marks on the cells whose names match a pattern, and a zoom
+if "highlight" in globals() and highlight:
+    import re
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    mark = layout.layer(pya.LayerInfo(1000, 0, "MARK"))
+    units = None
+    pattern = re.compile(highlight)
+    placed = re.compile(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+    with open(def_file) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = placed.match(line)
+            if match and pattern.search(match.group(1).replace("\\", "")):
+                x = int(match.group(2)) / units
+                y = int(match.group(3)) / units
+                top.shapes(mark).insert(pya.DBox(x - 0.6, y - 0.4, x + 1.2, y + 0.7))
+    view.add_missing_layers()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        if properties.source.startswith("MARK"):
+            properties.visible = True
+            properties.fill_color = 0xd62728
+            properties.frame_color = 0xd62728
+            properties.dither_pattern = 0
+            view.set_layer_properties(layer, properties)
+        layer.next()
+
+if "box" in globals() and box:
+    left, bottom, right, top_edge = (float(value) for value in box.split(","))
+    view.zoom_box(pya.DBox(left, bottom, right, top_edge))
+else:
+    view.zoom_fit()
 view.save_image(out, int(width), int(width) // 2)
