@@ -43,9 +43,11 @@ L9    S6                      ECO            +12.4    0            +10.1  0     
 L10   L9, M8 and M9 at 7.2 um ECO            +10.2    0            +10.9  0         0     82,721  13,366
 L12   L10, routed from M2     ECO            +8.4     0            +11.3  0         0     82,708  13,365
 L13   S6, scan_en timed       ECO            +10.5    0            +13.4  0         0     83,492  13,410
+S7    release 1.1 patch       synthesis      +2       0            --     --        --    72,241  --
+E1    L13, EVICT ECO          ECO            +10.5    0            +13.0  --        0     83,522  13,413
 ===== ======================= ============== ======== ============ ====== ========= ===== ======= ======
 
-Synthesis slacks (S1 to S3) are the synthesis tool's own estimate of the
+Synthesis slacks (S1 to S3, S7) are the synthesis tool's own estimate of the
 layout with ideal clocks. S2 was timed with an extra 5% late derate as room
 for placement. L3g is the global-route stage of the same run as L3.
 
@@ -458,3 +460,42 @@ The release run R1 (``runs/release_1_0.rst``) ran ``--release`` on commit
 1ed466e with the same layout and ended SIGNOFF PASS, 30 checks passed and
 nothing open, ``record`` within 2% of W6 on all 20 figures. Release 1.0
 is that commit.
+
+21. Release 1.1 ECO stage (S7, E1)
+==================================
+
+S7 synthesized the patched copy of release 1.1 with release 1.0's script:
+72,241 cells against S6's 72,208, so the patch counts 33 gates. The ECO
+stage (``flow/eco_evict.tcl``) edited L13's routed database into E1 in
+under a minute. Three tries were needed before E1.
+
+=========================================== ================================================
+first result                                cause and fix
+=========================================== ================================================
+sign-off's netlist reader stopped: a new    Cell and output net had one name. Nets now end
+cell and a net of the same name             in ``_out``.
+5 of 16,719 registers differ from S7        The register file's gate enable also holds
+(``equiv``): ``interrupt_status[3]`` and    ``!apb_running & |interrupt_status``, which now
+four strobes cleared in every enabled cycle covers bit 3. The OR into the enable gained an
+                                            AND2 of the APB reset state and bit 3.
+one start cell moved by a site              A check after each step showed the move in
+(``frozen`` placement)                      repair, which placed 4 hold buffers (the
+                                            cause inside repair was not traced). Start
+                                            cells are now locked from the first edit on.
+                                            Locked alone, repair's hold padding added 110
+                                            buffers over the design. With every start
+                                            cell and untouched net also marked
+                                            don't-touch, repair works on the ECO's own
+                                            cells and nets, and adds none.
+=========================================== ================================================
+
+E1 adds 30 cells, takes out 328 fill and decap cells within 3 um of the
+new cells and puts 271 back, and routes 73 nets again with 0 router
+violations. In sign-off's checks on E1, ``frozen`` found 30 cells added,
+0 removed, 0 resized, 0 moved and 78 nets rerouted, with ports, pins, pin
+order, outline, placement and clock tree unchanged apart from the four new
+sinks. ``equiv`` proved all 16,719 registers and 102 outputs equal to S7,
+and the routed netlist was proved equal to the patched RTL by equivalence
+in 21 s. Timing in both modes equals L13 within 0.6 ps (setup +19.9 ps at
+SS and hold +10.8 ps at FF in func, shift setup +4.31 ns).
+
