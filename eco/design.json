@@ -61,9 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=all_hits",
-      "+test=table_full",
-      "+test=rewrite",
+      "+test=evict +then=table_full",
       "+test=aging",
       "+test=saturation",
       "+test=close_powers +then=filter_rounding",
@@ -71,7 +69,7 @@
       "+test=resets",
       "+test=framing",
       "+test=backpressure +seed=3",
-      "+test=random_start +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=random_start +seed=5 +verilator+rand+reset+2 +verilator+seed+5 +then=rewrite"
     ]
   },
   "spec": "doc/interface.rst",
