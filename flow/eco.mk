@@ -122,7 +122,7 @@ eco-views-commit:
 # The ECO stage at full size with its router and slack gate, the
 # function checks of the ECO's configuration, and equivalence of the ECO
 # netlist with the patched RTL
-ci-eco: $(ECO_PNR_DIR)/6_final.odb
+ci-eco: $(ECO_PNR_DIR)/6_final.odb $(ECO_NETLIST)
 	$(FLOORPLAN_CHECK) --placed $(ECO_PNR_DIR)/6_final.def
 	python3 scripts/flow_gate.py --log $(ECO_PNR_DIR)/logs/6_final.log --stage 6_final \
 	  --drc $(ECO_PNR_DIR)/6_final.drc.rpt --pending signoff/pending --name coltsfoot_eco

@@ -19,3 +19,24 @@ coltsfoot,sweep_cycles_per_comb,62
 coltsfoot,synth_cells,72192
 coltsfoot,timed_endpoints,87541
 coltsfoot,wire_length_um,494976
+coltsfoot_eco,bench_cycles_per_comb,28862
+coltsfoot_eco,bench_evict_coincidence_hits,3
+coltsfoot_eco,bench_lanes,15
+coltsfoot_eco,bench_passes_per_comb,2
+coltsfoot_eco,bench_w1c_coincidence_hits,3
+coltsfoot_eco,cell_area_um2,13413.4
+coltsfoot_eco,core_area_um2,40954.6
+coltsfoot_eco,die_area_um2,41887.8
+coltsfoot_eco,excepted_endpoints,312
+coltsfoot_eco,exceptions,28
+coltsfoot_eco,hold_slack_ns,0.010753
+coltsfoot_eco,max_delays_ns,21.5288
+coltsfoot_eco,pass_capacity,30
+coltsfoot_eco,pass_spare,15
+coltsfoot_eco,period_ns,0.678168
+coltsfoot_eco,power_mw,105.609
+coltsfoot_eco,setup_slack_ns,0.01989
+coltsfoot_eco,sweep_cycles_per_comb,62
+coltsfoot_eco,synth_cells,72225
+coltsfoot_eco,timed_endpoints,87561
+coltsfoot_eco,wire_length_um,495552
