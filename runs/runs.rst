@@ -499,3 +499,14 @@ and the routed netlist was proved equal to the patched RTL by equivalence
 in 21 s. Timing in both modes equals L13 within 0.6 ps (setup +19.9 ps at
 SS and hold +10.8 ps at FF in func, shift setup +4.31 ns).
 
+22. Release 1.1 runs W7a, W7 and R2
+===================================
+
+W7a rebuilt release 1.0 on a clean clone of commit 3cfcafa, with the
+Makefile that also builds the ECO, and ended SIGNOFF PASS with 30 checks
+passed; the own checks all passed after it. W7 recorded the ECO
+configuration's main figures in ``runs/signoff.csv``. The release run R2
+on commit 488a05f ended SIGNOFF PASS with 31 checks passed, ``frozen``,
+``lock`` and ``record`` among them, and nothing open. Release 1.1 is that
+commit (``runs/release_1_1.rst``).
+

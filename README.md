@@ -8,6 +8,12 @@ AXI4-Stream. It is closed as one flat ASAP7 hard macro, `coltsfoot`, at
 1,474.56 MHz (678.168 ps at SS, 0.63 V, 100 C), with 15 correlation lanes
 and 16 SRAM macros.
 
+Release 1.1 (commit 488a05f) adds the EVICT interrupt class as a
+functional ECO on release 1.0's routed database: its release run R2
+(`signoff run signoff/coltsfoot_eco.toml --release`,
+`runs/release_1_1.rst`) ended **SIGNOFF PASS**, with `frozen`, `lock` and
+`record` judged. Its section below gives the change and its figures.
+
 Release 1.0 (commit 1ed466e) is signed off: its release run R1
 (`signoff run signoff/coltsfoot.toml --release`, `runs/release_1_0.rst`)
 ended **SIGNOFF PASS** with 30 checks passed, `lock` and `record` among
@@ -56,6 +62,41 @@ figure that rests on them (paths into and out of the macros, power and IR
 drop) is an estimate. Flat timing across a hierarchy does not apply: the
 block is one flat level.
 
+## Release 1.1
+
+Release 1.1 sets IRQ_STATUS bit 3, EVICT, when a hit replaces a valid
+entry of the aggressor table, and IRQ_ENABLE bit 3 selects it into `irq`
+(interface specification, sections 2.8, 3.2, 3.6 and 4.2). Nothing else
+changes at the ports. Release 1.0's RTL, model, testbench, constraints
+and layout scripts are unchanged: the change is a set of patches in
+`eco/` that make applies to a copy under `build/eco/`, and the ECO stage
+`flow/eco_evict.tcl` adds 30 cells to release 1.0's routed database L13
+by query, legalizes them with every start cell locked and reroutes only
+the touched nets (specification, section 10).
+
+| item | value |
+|---|---|
+| release | 1.1 |
+| commit | 488a05f |
+| layout | E1, the ECO on L13, rebuilt from committed files on a clean clone |
+| verdict | SIGNOFF PASS, 31 passed, 3 not applicable (antenna, levels, faults), nothing open (run R2) |
+| frozen | ports, pins, pin order, outline, placement and clock tree unchanged; 30 cells added (goal at most 66), 0 removed, 0 moved, 78 nets rerouted (at most 132) (R2) |
+| timing | func setup +19.9 ps at SS, hold +10.8 ps at FF; shift setup +4.31 ns at SS, as release 1.0 within 3 ps (R2) |
+| scan | 16 chains of 1,043 to 1,046 flip-flops, all shift (E1, `scripts/scan_shift.py`) |
+| bench | 10 runs in 21.9 s against release 1.0's 12 runs in 21.4 s on the same machine; EVICT event and clear coincidence hit 3 times |
+| mutants | 93.3% (control 90%), survivors 3, 4, 91 and 103 as in release 1.0 |
+| own checks | all passed on E1 (`make eco-checks`) |
+| views | the LEF is release 1.0's byte for byte; SS and FF Liberty in `views/release_1_1/` (run V11) |
+| release 1.0 | still rebuilds and passes: run W7a, SIGNOFF PASS with 30 passed, own checks all pass |
+
+![Layout E1, ECO cells marked](runs/layout_1_1.png)
+
+`make eco-stage`, `make eco-gds`, `make eco-views` and `make eco-checks`
+build and check release 1.1, `make signoff` runs both releases' sign-off
+and own checks, and `make ci` runs the ECO at full size after release
+1.0's flow. [doc/integration.rst](doc/integration.rst), section 11, says
+what release 1.1 changes for the modem top.
+
 ## Release 1.0
 
 | item | value |
@@ -92,6 +133,14 @@ what the modem top must provide and what it gets.
   taken in the same cycle of the handshake, and aims only at DONE from an
   empty occasion (`tb/README.rst`, section 6).
 - Only 15 lanes is laid out. The 6-lane run passed one case outside CI.
+- The EVICT coincidence test aims only at a replacement that is an
+  occasion's first hit beat, with an empty report queue, and rests on the
+  same read-and-clear assumption as the DONE case. No mutant of sign-off's
+  draw fell in the EVICT logic; ten broken copies of the patched RTL stand
+  as its evidence (`tb/README.rst` of the patched copy, section 9).
+- The ECO's gates take shared terms from the gates of bit 2 of the
+  release netlist; the stage stops if those gates are not of the expected
+  kind, so it serves release 1.0's database only.
 - signoff/pending is empty.
 
 ## Building and testing
@@ -111,7 +160,10 @@ synthesis and the layout flow at full size through detailed routing and
 the ECO stage, the floorplan and scan check, the router and slack gate
 against `signoff/pending`, the scan shift simulation of the routed
 netlist, the early sign-off on the placed design, and the equivalence of
-the routed netlist with the RTL.
+the routed netlist with the RTL, and then release 1.1: the patched copy
+and its synthesis, the ECO stage at full size with its floorplan, router
+and slack gate, the ECO configuration's function checks and the
+equivalence of the ECO netlist with the patched RTL.
 
 Other targets:
 
@@ -121,7 +173,10 @@ Other targets:
 | `make place`, `make cts`, `make route`, `make finish`, `make eco` | one database a stage in `build/pnr/` |
 | `make gds`, `make picture` | GDS and layout picture |
 | `make views`, `make views-commit` | hand-off views in `build/pnr/views/`, and the committed LEF and Liberty renewed from them |
-| `make signoff` | GDS and views, a whole `signoff run signoff/coltsfoot.toml` (options in `SIGNOFF_ARGS`), then the project's own checks |
+| `make signoff` | GDS and views, a whole `signoff run signoff/coltsfoot.toml` (options in `SIGNOFF_ARGS`), the project's own checks, then the same for release 1.1 (`make eco-signoff`) |
+| `make eco-source`, `make eco-synth`, `make eco-bounds` | release 1.1's patched copy, its synthesis, and the ECO's change bounds from the patch's gate count |
+| `make eco-stage`, `make eco-gds`, `make eco-views` | the ECO on release 1.0's routed database, its GDS and views in `build/eco/pnr/` |
+| `make eco-checks`, `make ci-eco` | the own checks on the ECO layout; the ECO's CI steps |
 | `make own-checks` | floorplan and scan check, cell count, clock report, scan-enable report, loop report, scan shift simulation, four-state reset check, clock-gate activity, random starts, bump feed points |
 | `make bench`, `make xcheck`, `make scan-shift`, `make gate-activity`, `make random-starts` | one bench run, the four-state reset check, the scan shift simulation, the clock-gate activity check, the runs from eight random start states |
 | `make early` | constraints and taps on the placed design |
@@ -133,7 +188,8 @@ checkout with the installed tools.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
+| `eco/` | release 1.1's RTL, model and testbench patches and the patched copy's design description |
 | `sim/` | overwrite models of the two SRAM macros, used by every simulation |
 | `tb/` | self-checking testbench, the clock-gate activity and four-state checks, and the test plan |
 | `model/` | bit-exact reference model and case generator |
@@ -141,7 +197,7 @@ checkout with the installed tools.
 | `constraints/` | SDC by mode (`func`, `shift`), and the layout's own (`flow.sdc`) |
 | `flow/` | layout scripts by stage, their settings and the view rules |
 | `scripts/` | floorplan check, flow gate, cell count, clock, scan-enable and loop reports, scan shift simulation, bump feed points, LEF outline and check, pin table, picture and GDS merge |
-| `views/` | generated LEF and Liberty views of the release layout |
+| `views/` | generated LEF and Liberty views of release 1.0, and release 1.1's Liberty in `views/release_1_1/` |
 | `tools/` | command lines of the design tools and the synthesis script |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, review table, integration notes |
