@@ -23,7 +23,7 @@ run   commit    command                                                         
 ===== ========= ================================================================ ====================================
 W7a   3cfcafa   release 1.0: ``signoff run signoff/coltsfoot.toml``, then        SIGNOFF PASS, 30 passed, own checks
                 ``make own-checks``                                              all pass
-W7    d601e6f   ``signoff run signoff/coltsfoot_eco.toml --record --only`` on   21 figures written to
+W7    d601e6f   ``signoff run signoff/coltsfoot_eco.toml --record --only`` on    21 figures written to
                 the checks that give the main figures, then on placement         ``runs/signoff.csv``
 R2    488a05f   ``signoff run signoff/coltsfoot_eco.toml --release``             SIGNOFF PASS, 31 passed, nothing open
 ===== ========= ================================================================ ====================================
