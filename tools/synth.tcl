@@ -76,7 +76,12 @@ set_clock_gating -cells $gate_cell -min_bits 8
 # Constraints
 # ======================================================================
 
-read_sdc -read_dir $helper_dir constraints/func.sdc
+# A speed grade names its own functional file in FUNC_SDC.
+set func_sdc constraints/func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set func_sdc $::env(FUNC_SDC)
+}
+read_sdc -read_dir $helper_dir $func_sdc
 
 # Sign-off counts port delays from the registers' mean clock arrival, so
 # the tree depth must not be charged to the ports here.

@@ -15,7 +15,7 @@ SYNTH_DIR      := $(patsubst %/,%,$(dir $(NETLIST)))
 SYNTH = gatesyn tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) $(SIGNOFF_DIR) $(RTL_FILES) \
           2>&1 | tee $(SYNTH_DIR)/synth.log
 
-$(NETLIST): tools/synth.tcl constraints/func.sdc
+$(NETLIST): tools/synth.tcl constraints/func.sdc $(FUNC_SDC)
 
 # ======================================================================
 # Place and route (laypnr, OpenROAD's command line)
