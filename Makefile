@@ -12,7 +12,7 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -ec
 .DELETE_ON_ERROR:
 
-RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 STAGE_LOG     = $(PNR_DIR)/logs/$(basename $(notdir $@)).log
 
 # Each stage runs the router on one script and logs it.
@@ -46,7 +46,7 @@ all: finish
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) constraints/func.sdc design.json
+$(NETLIST): $(RTL_FILES) $(sort constraints/func.sdc $(FUNC_SDC)) $(DESIGN_JSON)
 	@test -n "$(SYNTH)" || { echo "SYNTH is not set: tools/tools.mk is missing"; exit 1; }
 	@mkdir -p $(@D)
 	$(SYNTH)
@@ -55,7 +55,7 @@ $(NETLIST): $(RTL_FILES) constraints/func.sdc design.json
 # Layout stages
 # ----------------------------------------------------------------------
 
-COMMON      := flow/setup.tcl $(SDC_FILE) constraints/func.sdc
+COMMON      := flow/setup.tcl $(SDC_FILE) $(sort constraints/func.sdc $(FUNC_SDC))
 COMMON_VARS := PLATFORM_DIR VT_TAGS THREADS SIGNAL_LAYERS CLOCK_LAYERS
 
 FLOORPLAN_VARS := OUTLINE_HEIGHT CORE_MARGIN SITE
@@ -143,6 +143,7 @@ runs/layout.png: $(PNR_DIR)/6_final.odb scripts/layout_picture.py
 
 -include flow/views.mk
 -include flow/eco.mk
+-include flow/grade.mk
 
 # ----------------------------------------------------------------------
 # Checks and sign-off
@@ -161,16 +162,16 @@ check: $(PNR_DIR)/2_2_place.odb
 	$(FLOORPLAN_CHECK) --placed $(PNR_DIR)/2_2_place.def
 
 early: $(PNR_DIR)/2_2_place.odb
-	signoff run signoff/coltsfoot.toml --early $(PNR_DIR)/2_2_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_2_place.def
 
 # The loop report and the clock report read the routed database with the
 # functional constraints, one corner a session.
 loop-report: $(FINAL_DB)
-	LOOP_SDC=constraints/func.sdc $(PNR) scripts/loop_report.tcl
+	LOOP_SDC=$(FUNC_SDC) $(PNR) scripts/loop_report.tcl
 
 clock-report: $(FINAL_DB)
 	for corner in ss ff; do \
-	  SDC_FILE=constraints/func.sdc REPORT_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
+	  SDC_FILE=$(FUNC_SDC) REPORT_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
 	    > $(PNR_DIR)/logs/clock_report_$$corner.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/clock_report_$$corner.log; exit 1; }; \
 	  head -n 8 $(PNR_DIR)/clock_report_$$corner.txt; \
 	done
@@ -207,11 +208,16 @@ own-checks: $(FINAL_DB)
 # SIGNOFF_ARGS passes options such as --record or --release.
 SIGNOFF_ARGS ?=
 
-# Release 1.0 and then the release 1.1 ECO on its routed database
+# Release 1.0, then the release 1.1 ECO on its routed database, then
+# the 1,536 MHz grade (release 1.2) from its own synthesis. Each runs its
+# configuration and the project's own checks on its layout.
 signoff: gds views
-	signoff run signoff/coltsfoot.toml $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
+ifeq ($(GRADE),)
 	$(MAKE) eco-signoff
+	$(MAKE) g1536-signoff
+endif
 
 ci-flow: $(PNR_DIR)/6_final.odb
 	$(FLOORPLAN_CHECK) --placed $(PNR_DIR)/6_final.def
@@ -226,7 +232,8 @@ ci-flow: $(PNR_DIR)/6_final.odb
 # size through detailed routing and the ECO stage, the scan shift
 # simulation of the routed netlist, the early sign-off on the placed
 # design, equivalence of the routed netlist with the RTL, and the
-# release 1.1 ECO on that layout. Each step stops the run on a failure.
+# release 1.1 ECO on that layout, and the 1,536 MHz grade's flow and
+# checks. Each step stops the run on a failure.
 CI_SIGNOFF := build/signoff/ci
 
 ci:
@@ -240,7 +247,8 @@ ci:
 	signoff run signoff/coltsfoot.toml --early $(PNR_DIR)/2_2_place.def -j 8 --out $(CI_SIGNOFF)/early
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_final.v
 	$(MAKE) ci-eco
-	@echo "11 passed, 0 failed"
+	$(MAKE) g1536-ci-grade
+	@echo "12 passed, 0 failed"
 
 clean:
 	rm -rf $(PNR_DIR) build/synth

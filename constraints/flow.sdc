@@ -5,8 +5,12 @@
 # The layout is repaired in one mode. The functional constraints hold
 # scan_en and scan_in by case analysis, which would hide every scan path
 # from placement, buffering and hold repair, so they are released here.
-# Sign-off times both modes with their own files.
-source constraints/func.sdc
+# Sign-off times both modes with their own files. A grade's flow file
+# names its own functional file in func_sdc before it reads this one.
+if {![info exists func_sdc]} {
+  set func_sdc constraints/func.sdc
+}
+source $func_sdc
 
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_in*]

@@ -8,7 +8,11 @@
 # Clocks
 # ======================================================================
 
-set core_period  678.168
+# The 1,474.56 MHz grade. The 1,536 MHz grade's file sets core_period
+# before it reads this one.
+if {![info exists core_period]} {
+  set core_period 678.168
+}
 set apb_period   8138.0
 
 create_clock -name clk  -period $core_period [get_ports clk]
@@ -118,8 +122,9 @@ set_input_delay {*}$apb_arrival  -min 0    [get_ports presetn]
 # synchronizer's output on its own clock, so the assertion only has to
 # reach every flip-flop within a few cycles. rst_n is bounded to 4 clk
 # periods, and presetn to one pclk period, which is already 12 clk
-# periods. The release leaves each synchronizer on a clock edge and is
-# timed there as an ordinary one-cycle path.
+# periods (12.5 in the 1,536 MHz grade). The release leaves each
+# synchronizer on a clock edge and is timed there as an ordinary
+# one-cycle path.
 set reset_cycles 4
 set_max_delay [expr {$reset_cycles * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -10,6 +10,8 @@ export DESIGN_NAME     = coltsfoot
 export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 export NETLIST        ?= build/synth/coltsfoot.v
 export SDC_FILE       ?= constraints/flow.sdc
+export FUNC_SDC       ?= constraints/func.sdc
+export DESIGN_JSON    ?= design.json
 export PNR_DIR        ?= build/pnr
 export VT_TAGS         = L R SL
 export THREADS         = 8
@@ -105,3 +107,13 @@ export GRT_ADJUSTMENT  = 0.25
 export FILL_CELLS      = DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* \
                          DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* \
                          FILLERxp5_ASAP7_75t_*
+
+# ----------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------
+
+# make GRADE=1536 runs every target on the 1,536 MHz grade, whose
+# settings and folders follow and replace the ones above.
+ifneq ($(GRADE),)
+include flow/config_$(GRADE).mk
+endif

@@ -50,10 +50,12 @@ views: $(VIEW_SCRIPTS)
 
 # The timing models take the functional constraints without their
 # driving cells, which the model would otherwise count into every arc.
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEW_RAW)/model.sdc
+# A grade's own file sets its period and then reads the shared one.
+	grep -hv -e '^set_driving_cell' -e '^source constraints/func.sdc' \
+	  $(filter-out constraints/func.sdc,$(FUNC_SDC)) constraints/func.sdc > $(VIEW_RAW)/model.sdc
 	$(call view_session,ss,model,$(VIEW_RAW)/model.sdc)
 	$(call view_session,ff,model,$(VIEW_RAW)/model.sdc)
-	$(call view_session,ss,func,constraints/func.sdc)
+	$(call view_session,ss,func,$(FUNC_SDC))
 	$(call view_session,ss,shift,constraints/shift.sdc)
 
 # abstract
@@ -75,7 +77,7 @@ views: $(VIEW_SCRIPTS)
 # constraints, netlist and parasitics
 	for mode in func shift; do \
 	  $(VIEW_HEADER) --style sdc --generator "make views (flow/views.tcl)" \
-	    --note "Mode $$mode, written by the timer from constraints/$$mode.sdc on the routed layout." \
+	    --note "Mode $$mode, written by the timer from $$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo constraints/$$mode.sdc; fi) on the routed layout." \
 	    $(VIEW_RAW)/coltsfoot_$$mode.sdc $(VIEW_DIR)/coltsfoot_$$mode.sdc; \
 	done
 	$(VIEW_HEADER) --style verilog --generator "make views" \
@@ -100,12 +102,16 @@ views: $(VIEW_SCRIPTS)
 	fi
 	@cd $(VIEW_DIR) && ls -l $(VIEW_COMMITTED) $(VIEW_BUILT)
 
-# Renews the committed views from the last build, after a new layout.
+# Renews the committed views from the last build, after a new layout. A
+# grade names its own folder and files.
+VIEW_COMMIT_DIR   ?= views
+VIEW_COMMIT_FILES ?= $(VIEW_COMMITTED)
+
 views-commit:
-	@for file in $(VIEW_COMMITTED); do \
+	@for file in $(VIEW_COMMIT_FILES); do \
 	  test -f $(VIEW_DIR)/$$file || { echo "views-commit: $(VIEW_DIR)/$$file is missing, run make views"; exit 1; }; \
 	done
-	mkdir -p views
-	cp $(addprefix $(VIEW_DIR)/,$(VIEW_COMMITTED)) views/
+	mkdir -p $(VIEW_COMMIT_DIR)
+	cp $(addprefix $(VIEW_DIR)/,$(VIEW_COMMIT_FILES)) $(VIEW_COMMIT_DIR)/
 
 .PHONY: views-commit
