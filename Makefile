@@ -35,7 +35,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place cts route finish eco gds picture views \
-        signoff own-checks loop-report clock-report scan-enable-report ci-flow ci check early clean FORCE
+        signoff own-checks loop-report port-report clock-report scan-enable-report ci-flow ci check early clean FORCE
 FORCE:
 
 all: finish
@@ -60,7 +60,7 @@ COMMON_VARS := PLATFORM_DIR VT_TAGS THREADS SIGNAL_LAYERS CLOCK_LAYERS
 
 FLOORPLAN_VARS := OUTLINE_HEIGHT CORE_MARGIN SITE
 MACRO_VARS     := MACRO_CHANNEL MACRO_FRONT MACRO_ROW_HALO
-PIN_VARS       := PIN_LAYER_HOR PIN_LAYER_VER
+PIN_VARS       := PIN_LAYER_HOR PIN_LAYER_VER PIN_SOURCE
 GRID_VARS      := GRID_M7_PITCH GRID_TOP_PITCH
 SCAN_VARS      := SCAN_CHAINS SCAN_BALANCE
 PLACE_VARS     := PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION
@@ -72,7 +72,7 @@ $(PNR_DIR)/1_1_floorplan.md5: $(NETLIST) FORCE
 $(PNR_DIR)/1_2_macros.md5: $(PNR_DIR)/1_1_floorplan.odb FORCE
 	$(call stamp,$(COMMON) flow/macros.tcl $(PNR_DIR)/1_1_floorplan.odb,$(COMMON_VARS) $(MACRO_VARS))
 $(PNR_DIR)/1_3_pins.md5: $(PNR_DIR)/1_2_macros.odb FORCE
-	$(call stamp,$(COMMON) flow/pins.tcl $(PNR_DIR)/1_2_macros.odb,$(COMMON_VARS) $(PIN_VARS))
+	$(call stamp,$(COMMON) flow/pins.tcl $(PNR_DIR)/1_2_macros.odb $(PIN_SOURCE),$(COMMON_VARS) $(PIN_VARS))
 $(PNR_DIR)/1_4_pdn.md5: $(PNR_DIR)/1_3_pins.odb FORCE
 	$(call stamp,$(COMMON) flow/pdn.tcl $(PNR_DIR)/1_3_pins.odb,$(COMMON_VARS) $(GRID_VARS))
 $(PNR_DIR)/1_5_scan_swap.md5: $(PNR_DIR)/1_4_pdn.odb FORCE
@@ -169,6 +169,13 @@ early: $(PNR_DIR)/2_2_place.odb
 loop-report: $(FINAL_DB)
 	LOOP_SDC=$(FUNC_SDC) $(PNR) scripts/loop_report.tcl
 
+# Worst setup slack of each clk port group at SS, with the delay inside
+# the block, on the routed database
+port-report: $(FINAL_DB)
+	PORT_SDC=$(FUNC_SDC) $(PNR) scripts/port_report.tcl > $(PNR_DIR)/logs/port_report.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/port_report.log; exit 1; }
+	grep '^port report' $(PNR_DIR)/logs/port_report.log
+
 clock-report: $(FINAL_DB)
 	for corner in ss ff; do \
 	  SDC_FILE=$(FUNC_SDC) REPORT_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
@@ -199,6 +206,7 @@ own-checks: $(FINAL_DB)
 	$(call own_check,clocks,$(MAKE) -s clock-report)
 	$(call own_check,scan_enable,$(MAKE) -s scan-enable-report)
 	$(call own_check,loops,$(MAKE) -s loop-report)
+	$(call own_check,ports,$(MAKE) -s port-report)
 	$(call own_check,scan,$(MAKE) -s scan-shift)
 	$(call own_check,xcheck,$(MAKE) -s xcheck)
 	$(call own_check,gates,$(MAKE) -s gate-activity)

@@ -43,6 +43,9 @@ export MACRO_ROW_HALO  = 1.08
 
 export PIN_LAYER_HOR   = M4
 export PIN_LAYER_VER   = M5
+# An abstract whose pins are copied, shape for shape, in place of the
+# placement below (flow/pins.tcl). Release 1.0 places its own.
+export PIN_SOURCE     ?=
 
 # ----------------------------------------------------------------------
 # Power grid

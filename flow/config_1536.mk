@@ -36,3 +36,7 @@ VIEW_COMMIT_FILES = coltsfoot_ss.lib coltsfoot_ff.lib
 # ----------------------------------------------------------------------
 # Layout settings that differ from the 1,474.56 MHz grade
 # ----------------------------------------------------------------------
+
+# The pins are release 1.0's, taken from its committed abstract, since
+# the pin placer orders the left edge by the netlist's connections.
+PIN_SOURCE      = views/coltsfoot.lef
