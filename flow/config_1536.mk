@@ -32,6 +32,7 @@ RANDOM_DIR      = $(GRADE_DIR)/random_starts
 # committed, under the release's own folder.
 VIEW_COMMIT_DIR   = views/release_1_2
 VIEW_COMMIT_FILES = coltsfoot_ss.lib coltsfoot_ff.lib
+VIEW_GRADE_NOTE   = Release 1.2, the 1,536 MHz grade: clk at 651.042 ps.
 
 # ----------------------------------------------------------------------
 # Layout settings that differ from the 1,474.56 MHz grade

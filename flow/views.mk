@@ -11,6 +11,8 @@ VIEW_MACRO_LEF  = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fa
 VIEW_COMMITTED := coltsfoot.lef coltsfoot_ss.lib coltsfoot_ff.lib
 VIEW_BUILT     := coltsfoot.v coltsfoot.spef coltsfoot_func.sdc coltsfoot_shift.sdc coltsfoot.gds
 VIEW_HEADER    := python3 scripts/view_header.py
+# A speed grade names itself in its views' headers.
+VIEW_GRADE_NOTE ?=
 VIEW_SCRIPTS   := flow/views.tcl scripts/lef_outline.py scripts/lef_check.py scripts/view_header.py \
                   scripts/black_box_gds.py scripts/pin_table.py
 
@@ -69,6 +71,7 @@ views: $(VIEW_SCRIPTS)
 	  lower=$${corner,,}; \
 	  $(VIEW_HEADER) --style liberty --generator "make views (flow/views.tcl)" \
 	    --note "Timing model of coltsfoot at $$corner in the functional mode, ports without driving cells." \
+	    $(if $(VIEW_GRADE_NOTE),--note "$(VIEW_GRADE_NOTE)") \
 	    --note "The SRAM macros have typical views only. These arcs rest on them and are estimates:" \
 	    --note-file $(VIEW_RAW)/estimates_$$lower.txt \
 	    $(VIEW_RAW)/coltsfoot_$$lower.lib $(VIEW_DIR)/coltsfoot_$$lower.lib; \
