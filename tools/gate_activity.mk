@@ -23,7 +23,7 @@ gate-activity:
 	  log=$(GATE_DIR)/$$test.log; \
 	  start=$$(date +%s); \
 	  $(GATE_SIM) $(addprefix -v ,$(CELL_MODELS)) $(GATE_RTL) $(MACRO_MODELS) \
-	    $(BENCH_DIR)/coltsfoot_tb.sv $(BENCH_DIR)/gate_activity_tb.sv +test=$$test > $$log 2>&1 && status=0 || status=$$?; \
+	    $(BENCH_DIR)/coltsfoot_tb.sv $(BENCH_DIR)/gate_activity_tb.sv +test=$$test $(BENCH_PLUSARGS) > $$log 2>&1 && status=0 || status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  grep -h '^GATE' $$log | grep -v ' pass$$' || true; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log \

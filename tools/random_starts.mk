@@ -44,12 +44,12 @@ random-starts: $(RANDOM_BENCH)
 	@for seed in $(RANDOM_SEEDS); do \
 	  for test in $(RANDOM_TESTS); do \
 	    log=$(RANDOM_DIR)/verilator/$$test.$$seed.log; status=0; \
-	    $(RANDOM_BENCH) +test=$$test +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    $(RANDOM_BENCH) +test=$$test +seed=$$seed $(BENCH_PLUSARGS) +verilator+rand+reset+2 +verilator+seed+$$seed \
 	      > $$log 2>&1 || status=$$?; \
 	    $(call random_verdict,verilator $$test $$seed,BENCH); \
 	    log=$(RANDOM_DIR)/poppy/$$test.$$seed.log; status=0; \
 	    $(RANDOM_SIM) --seed $$seed --two-state=random:$$seed -I$(BENCH_DIR) --top coltsfoot_tb $(BENCH_DIR)/coltsfoot_tb.sv \
-	      +test=$$test +seed=$$seed > $$log 2>&1 || status=$$?; \
+	      +test=$$test +seed=$$seed $(BENCH_PLUSARGS) > $$log 2>&1 || status=$$?; \
 	    $(call random_verdict,poppy $$test $$seed,BENCH); \
 	  done; \
 	  log=$(RANDOM_DIR)/poppy/xcheck.$$seed.log; status=0; \

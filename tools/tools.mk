@@ -39,6 +39,8 @@ BENCH_DIR      ?= tb
 BENCH_TOP      ?= coltsfoot_tb
 BENCH_TEST     ?= workload
 BENCH_SEED     ?= 1
+# Plusargs added to every bench run; a speed grade gives its period here.
+BENCH_PLUSARGS ?=
 MACRO_MODELS   := sim/fakeram7_256x32.v sim/fakeram_256x64.v
 CELL_MODELS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
@@ -59,7 +61,7 @@ BENCH_LOG      ?= build/bench/bench.log
 # way, so the verdict is read from its last line.
 bench:
 	@mkdir -p $(dir $(BENCH_LOG))
-	$(SIM) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_DIR)/coltsfoot_tb.sv +test=$(BENCH_TEST) \
+	$(SIM) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_DIR)/coltsfoot_tb.sv +test=$(BENCH_TEST) $(BENCH_PLUSARGS) \
 	  2>&1 | tee $(BENCH_LOG)
 	@grep -q '^BENCH PASS' $(BENCH_LOG)
 
