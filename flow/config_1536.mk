@@ -27,6 +27,8 @@ GATE_DIR        = $(GRADE_DIR)/gate_activity
 SCAN_DIR        = $(GRADE_DIR)/scan_shift
 XCHECK_LOG      = $(GRADE_DIR)/xcheck/xcheck.log
 RANDOM_DIR      = $(GRADE_DIR)/random_starts
+# every bench-based simulation at the grade's clock
+BENCH_PLUSARGS  = +period_ns=0.651042
 
 # The abstract is release 1.0's file, so only the timing models are
 # committed, under the release's own folder.
