@@ -135,9 +135,11 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb scripts/def_to_gds.py
 	  -rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd vts="$(VT_TAGS)" > $(PNR_DIR)/logs/6_final_gds.log 2>&1
 
-picture: runs/layout.png
+PICTURE ?= runs/layout.png
 
-runs/layout.png: $(PNR_DIR)/6_final.odb scripts/layout_picture.py
+picture: $(PICTURE)
+
+$(PICTURE): $(PNR_DIR)/6_final.odb scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py \
 	  -rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ -rd width=1200 > $(PNR_DIR)/logs/picture.log 2>&1
 

@@ -35,6 +35,7 @@ BENCH_PLUSARGS  = +period_ns=0.651042
 VIEW_COMMIT_DIR   = views/release_1_2
 VIEW_COMMIT_FILES = coltsfoot_ss.lib coltsfoot_ff.lib
 VIEW_GRADE_NOTE   = Release 1.2, the 1,536 MHz grade: clk at 651.042 ps.
+PICTURE           = runs/layout_1_2.png
 
 # ----------------------------------------------------------------------
 # Layout settings that differ from the 1,474.56 MHz grade
