@@ -208,6 +208,42 @@ interface specification is named.
        ENTRY_INFO into one ENTRY_SNAPSHOT (interface specification,
        section 3.3).
      - ``apb`` with entries replaced between the reads
+   * - 17
+     - The 1,536 MHz grade's SRAM power figures were first those of the
+       1,474.56 MHz grade (3 mW and 5 mW a macro). A read costs 2.035 pJ
+       in a ``fakeram7_256x32`` and 3.391 pJ in a ``fakeram_256x64``, so
+       at 1,536 MHz the 16 macros draw 58.3 mW, not 56 mW, and a drop
+       read as 2.9% beside a macro can be about 3.02%.
+     - medium
+     - The grade's locked limits scale the figures to 3.125 mW and
+       5.21 mW (specification, section 11).
+     - The grade's sign-off ``power`` and ``ir`` checks in runs W9 and
+       R3 (``runs/runs.rst``, section 24)
+   * - 18
+     - The grade's port shares were given as the period less the
+       external budget (361 ps for a tone input, 291 ps for a report
+       output). With setup, uncertainty, OCV and clock-to-output a tone
+       input has 321 ps to its first register, and an input path of
+       340 ps misses by 20 ps; a report output has 204 ps from its last
+       register; ``report_tready`` has 254 ps and is the tightest port
+       path.
+     - low
+     - The shares are counted as the stage budget is, ``report_tready``
+       is named as the tightest, and each of these ports is registered
+       beside its pins (specification, section 11).
+     - The port report (``make g1536-port-report``) on the grade's
+       routed layout G3, with each group's worst slack in the run record
+       (``runs/runs.rst``, section 23)
+   * - 19
+     - ``cells = 160000`` with sign-off's size ratio of 1.5 admits
+       240,000 synthesized cells, above the 110,000 that the machine
+       signs off in one level, and synthesis at 651 ps with more
+       upsizing could pass that bar and still not be signable.
+     - low
+     - No change, as for row 12. The grade's synthesis cell count is
+       checked against the machine's fit before placement.
+     - Synthesis S8 of the grade: 71,803 cells (``runs/runs.rst``,
+       section 23)
 
 2. Method
 =========
@@ -220,4 +256,7 @@ design's own hazards. The budgets were recomputed, and a fault was kept
 only where a failing case could be shown. The plan was then fixed where
 the table gives a fix. Rows 13 to 16 come from a second review of the
 same kind, made on the interrupt, table, enable and entry-read behaviour
-after the first fixes.
+after the first fixes. Rows 17 to 19 come from a third review, of the
+1,536 MHz grade's section and its locked limits, made from the
+requirements and the plan alone against the budgets and the limits that
+the faster clock creates.

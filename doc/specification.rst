@@ -582,3 +582,100 @@ Its goals bound ``cells_added``, ``cells_removed``, ``cells_moved`` and
 from the patch's gate count, which is the difference between the two
 synthesized netlists.
 
+
+11. Release 1.2, the 1,536 MHz grade
+====================================
+
+Release 1.2 is a second grade of the block for modems that want a shorter
+search. It runs ``clk`` at 1,536 MHz (651.042 ps, 50 times the 30.72 MHz
+modem rate) and has release 1.1's function, EVICT included. Ports,
+outline, notch, pin sides and order, macro placement, power grid, clock
+names, modes and scan plan are release 1.0's, so its abstract is release
+1.0's file and a modem top can take either grade. ``pclk`` stays at
+122.88 MHz, so one ``pclk`` period is 12.5 ``clk`` periods instead of 12.
+The cycle counts of section 4 do not change: an occasion of 4 comb offsets
+keeps the allowance of 118,800 cycles, 77.3 us at 1,536 MHz against
+80.6 us, and the bench's 28,862 cycles a comb offset take 18.8 us.
+
+11.1 Budgets
+------------
+
+With 20 ps of uncertainty, 24 ps of setup and 5% OCV a launch has
+(651.0 - 44) / 1.05 = 578 ps, and after the 73 ps clock-to-output of the
+LVT scan flip-flop about 505 ps remain for logic and wire, 26 ps less
+than at 1,474.56 MHz. The port budgets of the interface are absolute, so
+the shares inside the block shrink and are counted as the stage budget
+is: a tone input has (651 - 270 - 20 - 24) / 1.05 = 321 ps to its first
+register, ``report_tready`` (340 ps outside) has 254 ps and is the
+tightest port path, and a report output has 291 / 1.05 - 73 = 204 ps from
+its last register to the pin. Each of these ports is registered beside
+its pins, as in release 1.0.
+
+The SLVT share may rise to the cap of 25%. The order of the levers is the
+synthesis target and SLVT assignment (the accumulate and window-maximum
+loops first, then the worst cones after placement), lane clusters and
+register placement, the clock tree, and the RTL last. The loops stay one
+cycle with no exception.
+
+11.2 Method
+-----------
+
+The grade is built from its own synthesis of release 1.1's patched copy
+(section 10.1) by release 1.0's scripts. ``make GRADE=1536 TARGET``, or
+``make g1536-TARGET``, runs any target of the Makefile on the grade:
+``flow/config.mk`` then reads ``flow/config_1536.mk`` after its own
+settings, and that file holds only what differs.
+
+================================ ==============================================
+setting                          1,536 MHz grade
+================================ ==============================================
+design description               ``design_1536.json``: the patched copy, the
+                                 clock at 0.651042 ns, release 1.1's bench runs
+                                 with ``+period_ns=0.651042``
+functional constraints           ``constraints/func_1536.sdc``: sets the period
+                                 and reads ``constraints/func.sdc``
+layout constraints               ``constraints/flow_1536.sdc``: release 1.0's
+                                 layout file on the grade's functional file,
+                                 with ``scan_en`` into ``pclk`` bounded to one
+                                 ``clk`` period
+pins                             placed from ``views/coltsfoot.lef``
+                                 (``PIN_SOURCE``)
+folders                          ``build/g1536/synth``, ``build/g1536/pnr``
+sign-off                         ``signoff/coltsfoot_1536.toml``
+views committed                  ``views/release_1_2``, Liberty only
+================================ ==============================================
+
+Synthesis reads the grade's functional file, so the clock it meets is
+651.042 ps. The shared ``constraints/func.sdc`` sets release 1.0's period
+only where no grade file has set one, and ``constraints/flow.sdc`` reads
+the functional file that a grade names; release 1.0's netlist and routed
+database came out the same byte for byte after both changes.
+
+In the layout constraints ``scan_en`` is timed on ``clk`` only so that its
+buffer tree is built and timed; sign-off holds it low in ``func`` and
+times it at the 10 ns shift clocks. With 12.5 ``clk`` periods a ``pclk``
+period the timer paired a ``clk`` launch with the ``pclk`` edge half a
+period later, so ``scan_en`` into the ``pclk`` flip-flops and the bridge's
+clock gate had 325 ps, and repair spent SLVT on paths that sign-off never
+times. ``constraints/flow_1536.sdc`` gives those paths the one ``clk``
+period that they have in release 1.0, where ``pclk`` is 12 ``clk``
+periods exactly.
+
+The pin placer orders the left edge by the netlist's connections, so the
+grade's netlist gave another order. ``flow/pins.tcl`` therefore places each
+port on the layer and at the shape that release 1.0's committed abstract
+gives it when ``PIN_SOURCE`` names that file, and stops on a port that
+the file lacks.
+
+11.3 Checks
+-----------
+
+``signoff/coltsfoot_1536.toml`` includes the grade's locked limits, which
+differ from release 1.0's only in the ``clk`` period and in the SRAM power
+figures, scaled to 1,536 MHz (3.125 mW and 5.21 mW a macro). Its design,
+bench and synthesis are the grade's. Its ``rebuilt`` checks compare the
+grade's abstract with release 1.0's committed file, and its Liberty with
+``views/release_1_2``. The project's own checks run on the grade's layout
+with ``make g1536-own-checks``; the port report (``make port-report``)
+gives the worst setup slack of each ``clk`` port group at SS with the
+delay spent inside the block, and fails below ``PORT_MARGIN``.

@@ -8,7 +8,8 @@ Coltsfoot-CLI runs
 ==================
 
 All runs are at full size, 15 lanes and 16 SRAM macros, with the clock at
-678.168 ps. Slacks are at SS with 5% OCV and 20 ps setup uncertainty
+678.168 ps, except S8 and G1 to G3, which are the 1,536 MHz grade's at
+651.042 ps. Slacks are at SS with 5% OCV and 20 ps setup uncertainty
 (setup) and at FF (hold), in ps. Overflow is the global router's. Area is
 the standard-cell area in um2 without macros, taps or fill.
 
@@ -45,6 +46,10 @@ L12   L10, routed from M2     ECO            +8.4     0            +11.3  0     
 L13   S6, scan_en timed       ECO            +10.5    0            +13.4  0         0     83,492  13,410
 S7    release 1.1 patch       synthesis      +2       0            --     --        --    72,241  --
 E1    L13, EVICT ECO          ECO            +10.5    0            +13.0  --        0     83,522  13,413
+S8    S7 at 651.042 ps        synthesis      +2       0            --     --        --    71,803  --
+G1    S8                      ECO            -76.7    -3,169.6     +12.8  0         --    86,166  13,757
+G2    S8, scan_en into pclk   ECO            +8.0     0            +10.8  0         0     83,371  13,517
+G3    S8, release 1.0 pins    ECO            +7.4     0            +10.6  0         0     83,360  13,489
 ===== ======================= ============== ======== ============ ====== ========= ===== ======= ======
 
 Synthesis slacks (S1 to S3, S7) are the synthesis tool's own estimate of the
@@ -302,6 +307,8 @@ bump feed points            a DEF without VSS on M9, and a configuration out of 
 cell count                  ``tests/cases/checks/count_cells_slvt.v``
 flow gate                   ``tests/cases/checks/flow_gate_negative.log``
 ``make bench``              ``random_start`` given a second case, which it does not take
+port report                 G2 with ``PORT_MARGIN=30``: tone inputs at 22.5 ps and
+                            ``report_tready`` at 19.2 ps below 30 ps (exit 1)
 =========================== ===============================================================
 
 
@@ -510,3 +517,89 @@ on commit 488a05f ended SIGNOFF PASS with 31 checks passed, ``frozen``,
 ``lock`` and ``record`` among them, and nothing open. Release 1.1 is that
 commit (``runs/release_1_1.rst``).
 
+
+23. The 1,536 MHz grade (S8, G1 to G3)
+======================================
+
+S8 synthesized release 1.1's patched copy at 651.042 ps with release
+1.0's script and the grade's functional constraints: 71,803 cells, 16,702
+of them registers, with the clock met by 2 ps in synthesis' own layout
+estimate and 19.1% SLVT. That is 438 cells fewer than S7 at 678 ps, and
+far inside the 110,000 cells that the machine signs off in one level.
+
+G1 ran the release's stages on S8 with the grade's constraints. Placement
+met +1.0 ps with ideal clocks, but after the tree the worst path was
+-211.6 ps, from ``scan_en`` into the bridge's clock gate and the ``pclk``
+flip-flops' SE pins. With 12.5 ``clk`` periods a ``pclk`` period the
+timer paired each ``clk`` launch with the ``pclk`` edge 325 ps later.
+Repair chased those paths, which sign-off never times (``scan_en`` is
+held in ``func`` and timed at 10 ns in ``shift``), and raised the SLVT
+share from 11.6% at placement to 30.7%, over the cap. In the functional
+constraints alone G1 met +1.0 ps.
+
+G2 added one bound to ``constraints/flow_1536.sdc``: ``scan_en`` into
+``pclk`` has one ``clk`` period, as it has in release 1.0. The tree then
+left -55.1 ps, repair closed it, and the routed layout met +8.0 ps setup
+at SS and +10.8 ps hold at FF with 13.6% SLVT and 0 router violations.
+Its abstract differed from release 1.0's in 600 lines: the pin placer
+orders the left edge by the netlist's connections.
+
+G3 places every pin from release 1.0's committed abstract
+(``PIN_SOURCE``). Its abstract equals release 1.0's byte for byte, and it
+is the layout of release 1.2. The figures below are G3's against release
+1.1's layout E1, from the runs named.
+
+=================================== ============= ============= ==================
+figure                              E1 (1.1)      G3 (1.2)      source
+=================================== ============= ============= ==================
+clock                               678.168 ps    651.042 ps
+setup, ``func``, SS (sign-off)      +19.9         +13.3         R2; ``--only`` run
+hold, ``func``, FF (sign-off)       +10.8         +10.6         R2; ``--only`` run
+hold, ``func``, SS (sign-off)       --            +28.6         ``--only`` run
+setup, ``shift``, SS (sign-off)     +4,309.9      +4,271.6      R2; ``--only`` run
+setup and hold, layout stages       +10.5, +13.0  +7.4, +10.6   E1, G3 stage logs
+worst path, SS                      --            lane 14       ``--only`` run
+accumulator loops, worst            +27.5         +33.0         loop report
+window-maximum loops, worst         +54.8         +46.1         loop report
+SLVT share                          11.3%         13.3%         count_cells.py
+placed cells                        83,522        83,360        stage logs
+cell area, um2                      13,413        13,489        stage logs
+utilization at the start            --            63.4%         floorplan check
+utilization after routing           67.0%         67.3%         stage logs
+scan chains                         1,043-1,046   1,043-1,044   floorplan check
+router violations                   0             0             flow gate
+=================================== ============= ============= ==================
+
+The ``--only`` run is ``signoff run signoff/coltsfoot_1536.toml --only
+slack,electrical,clocks`` on G3: all three passed (setup_slack_ns
+0.013255, hold_slack_ns 0.010629). Its worst setup path runs inside lane
+14's correlator, from ``input_element_i[6]`` to ``product_ii_high[12]``,
+a multiplier stage and not a loop. Power and IR drop come from the whole
+run W9 (section 24).
+
+The port report (``make g1536-port-report``) on G3 gives the worst setup
+slack of each ``clk`` port group at SS and the delay spent inside the
+block against the grade's internal shares (specification, section 11.1).
+
+================= ===== ============= ============= ============
+group             ports slack, ps     inside, ps    share, ps
+================= ===== ============= ============= ============
+tone inputs       34    +29.9         245.9         321
+``tone_tready``   1     +88.8         149.2         --
+``report_tready`` 1     +51.1         96.6          254
+report outputs    66    +54.8         97.2          204
+================= ===== ============= ============= ============
+
+The inside delays of outputs include the launching register's
+clock-to-output. Release 1.1's layout E1 gives +81.1, +129.5, +21.5 and
++44.8 ps for the same groups at its own period.
+
+The project's own checks on G3 (``make g1536-own-checks``) all passed:
+floorplan (L outline, 63.4% at the start, pins on their edges, 16 chains
+of 1,043 to 1,044 flops, every gate's SE on ``scan_en``), cells (13.3%
+SLVT, 99.9% of flops gated), clocks (registers within 27.6 ps at SS and
+18.4 ps at FF), scan-enable tree (shift setup +4,382 ps, hold +51.4 ps
+at SS and +25.5 ps at FF), loops, ports, scan shift of all 16 chains,
+four-state reset, clock-gate activity (44 gates), random starts and bump
+feed points. The three simulations that run the bench were repeated at
+the grade's period once ``BENCH_PLUSARGS`` passed it (section 24).
