@@ -502,3 +502,95 @@ file                                     contents
 ``views/release_1_1/coltsfoot_ss.lib``   timing model at SS, run V11
 ``views/release_1_1/coltsfoot_ff.lib``   timing model at FF, run V11
 ======================================== =======================================
+
+12. Release 1.2, the 1,536 MHz grade
+====================================
+
+Release 1.2 is a faster grade of release 1.1: the same function, EVICT
+included, with ``clk`` at 1,536 MHz (651.042 ps, 50 times the 30.72 MHz
+modem rate) instead of 1,474.56 MHz. The grades are listed below.
+
+======= ========= ============= ================================ =====================================
+release commit    ``clk``       function                         views
+======= ========= ============= ================================ =====================================
+1.0     1ed466e   1,474.56 MHz  interface specification without  ``views/coltsfoot.lef``,
+                                EVICT                            ``views/coltsfoot_{ss,ff}.lib``
+1.1     488a05f   1,474.56 MHz  with EVICT (section 11)          ``views/coltsfoot.lef``,
+                                                                 ``views/release_1_1/``
+1.2     see below 1,536 MHz     with EVICT, as release 1.1       ``views/coltsfoot.lef``,
+                                                                 ``views/release_1_2/``
+======= ========= ============= ================================ =====================================
+
+The README gives release 1.2's commit, that of its release run R3.
+Release 1.2 is its own implementation, from its own synthesis at
+651.042 ps (layout G3), not an ECO. Its abstract equals release 1.0's
+file byte for byte (``make g1536-views``, run V12), so the outline and
+notch of section 2, the pins and corridors of section 3, the M9 straps of
+section 5, the obstructions of section 8 and the pin table are unchanged,
+and a top placed for release 1.0 or 1.1 takes release 1.2 in the same
+place. The ports, resets, scan plan and budgets of sections 3, 4, 6 and 7
+are unchanged too; the port delays are absolute, so the block's share
+inside shrinks, not the top's.
+
+A modem top that takes release 1.2 changes the following.
+
+- Clock: ``clk`` at 651.042 ps in the ``func`` mode, with the same 20 ps
+  setup and 8 ps hold uncertainty. ``pclk`` stays at 8.138 ns, which is
+  now 12.5 ``clk`` periods; the crossings need no change, since every
+  crossing of the block is bounded by one ``clk`` period and held through
+  synchronizers. ``rst_n``'s assertion bound of 4 ``clk`` periods becomes
+  2.604 ns. The ``shift`` mode is unchanged.
+- Liberty: ``views/release_1_2/coltsfoot_ss.lib`` and
+  ``coltsfoot_ff.lib``. The netlist, parasitics, GDS and both modes' SDC
+  are rebuilt in ``build/g1536/pnr/views/`` by ``make g1536-views``.
+- Clock tree: the block's insertion delays change slightly with the new
+  layout. The figures below were read from layout G3 by ``make
+  g1536-clock-report`` as in section 4, in ps.
+
+====== ====== ================== ======== ======= ======= =======
+corner clock  sinks              count    min     mean    max
+====== ====== ================== ======== ======= ======= =======
+SS     clk    registers          16,615   285.8   299.3   313.3
+SS     clk    SRAM macros        16       330.7   345.4   356.8
+SS     pclk   registers          88       114.1   117.6   118.6
+FF     clk    registers          16,615   163.4   172.3   181.9
+FF     clk    SRAM macros        16       187.8   195.6   204.4
+FF     pclk   registers          88       63.4    66.1    70.0
+====== ====== ================== ======== ======= ======= =======
+
+The FFT's registers that face the tone stream should be clocked close to
+the block's mean ``clk`` arrival, 299.3 ps at SS and 172.3 ps at FF. The
+Liberty views give the trees as clock tree paths at an input transition
+of 20 ps (rising edge, run V12), with the models' minimum periods, in ps.
+
+====== ====== ==================== ==================== ================
+corner clock  min_clock_tree_path  max_clock_tree_path  minimum_period
+====== ====== ==================== ==================== ================
+SS     clk    245.3                332.5                643.6
+SS     pclk   98.5                 111.2                740.2
+FF     clk    143.8                192.5                377.9
+FF     pclk   57.2                 66.9                 379.3
+====== ====== ==================== ==================== ================
+
+- Power and current: dynamic power scales with the clock. The SRAM
+  figures are the per-read estimates at 1,536 MHz, 3.125 mW a
+  ``fakeram7_256x32`` and 5.21 mW a ``fakeram_256x64``. The block's
+  figures, from the grade's whole sign-off run W9, are listed below
+  beside release 1.1's.
+
+================================================ ============ ============ ===========
+figure                                           release 1.1  release 1.2  source
+================================================ ============ ============ ===========
+block power at TT, workload                      105.61 mW    109.63 mW    R2; W9
+of which SRAM macros                             78.50 mW     81.28 mW     R2; W9
+of which clock                                   4.76 mW      5.20 mW      R2; W9
+of which leakage                                 2.25 mW      2.27 mW      R2; W9
+block's drop, bumps to cells, VDD                1.56%        1.61%        R2; W9
+block's drop, bumps to cells, VSS                1.59%        1.64%        R2; W9
+left to the levels above, worst rail             1.41%        1.36%        R2; W9
+================================================ ============ ============ ===========
+
+The bumps of section 5 stay as they are. The supply current at TT rises
+with the power, by about 4% (109.6 mW against 105.6 mW, about 157 mA at
+0.7 V), and the drop left to the levels above shrinks from 1.41% to
+1.36% of the rail.

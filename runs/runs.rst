@@ -603,3 +603,38 @@ at SS and +25.5 ps at FF), loops, ports, scan shift of all 16 chains,
 four-state reset, clock-gate activity (44 gates), random starts and bump
 feed points. The three simulations that run the bench were repeated at
 the grade's period once ``BENCH_PLUSARGS`` passed it (section 24).
+
+24. Runs W8, W9 and CI of the grade
+===================================
+
+W8 ran ``make signoff`` once on a clean clone of commit 59276bd, beside
+the lock, before any grade work: it rebuilt release 1.0 from synthesis
+and release 1.1's ECO on it, and ran both configurations and both sets of
+own checks in one make, in 9,687 s. Release 1.0's run ended SIGNOFF PASS
+with 30 checks passed (frozen, antenna, levels and faults not
+applicable), release 1.1's SIGNOFF PASS with 31 passed (antenna, levels
+and faults not applicable), and every own check of both layouts passed.
+The later changes to the shared constraints, the synthesis script and
+the pin script leave both releases as W8 built them: the main tree's
+rebuilt netlist, routed DEF and routed netlist of release 1.0, and the
+synthesis and routed DEF of release 1.1's ECO, equal W8's byte for byte.
+
+W9 recorded the grade's main figures on G3 in ``runs/signoff.csv`` with
+two ``--record --only`` runs (``lock,design,bench,size,placement,
+constrained,slack,power,ir,goals``, then ``exceptions,routing``); every
+check that they ran passed. Power at TT on the workload is 109.63 mW
+(SRAM macros 81.28 mW, clock 5.20 mW, leakage 2.27 mW) against release
+1.1's 105.61 mW, and the static drop is 1.61% on VDD and 1.64% on VSS
+(11.5 mV) against 1.56% and 1.59%, both beside the same sequence macro.
+Sign-off counts 71,507 logic cells in S8 (``size``) and 83,360 placed.
+
+The CI emulation ran ``bash .ci/run`` on a clean clone of commit 9825748
+with an empty HOME, beside W8: exit 0, "12 passed, 0 failed", in
+1,564 s. The grade's flow on that clone gave a routed DEF equal to G3's
+byte for byte. The grade's steps in it: synthesis, the flow to the ECO
+stage, the floorplan and scan check, the flow gate (setup +7.4 ps, hold
++10.6 ps, 0 router violations), ``--early`` on the placed database
+(lock not applicable on the clone, placement, exceptions, constrained
+and sdc passed), ``lock,design,bench`` (design 14/14, bench 14/14) and
+equivalence of the routed netlist with the patched RTL (EQUIVALENT in
+25 s).

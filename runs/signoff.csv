@@ -19,6 +19,27 @@ coltsfoot,sweep_cycles_per_comb,62
 coltsfoot,synth_cells,72192
 coltsfoot,timed_endpoints,87541
 coltsfoot,wire_length_um,494976
+coltsfoot_1536,bench_cycles_per_comb,28862
+coltsfoot_1536,bench_evict_coincidence_hits,3
+coltsfoot_1536,bench_lanes,15
+coltsfoot_1536,bench_passes_per_comb,2
+coltsfoot_1536,bench_w1c_coincidence_hits,3
+coltsfoot_1536,cell_area_um2,13488.8
+coltsfoot_1536,core_area_um2,40954.6
+coltsfoot_1536,die_area_um2,41887.8
+coltsfoot_1536,excepted_endpoints,312
+coltsfoot_1536,exceptions,28
+coltsfoot_1536,hold_slack_ns,0.010629
+coltsfoot_1536,max_delays_ns,21.3932
+coltsfoot_1536,pass_capacity,30
+coltsfoot_1536,pass_spare,15
+coltsfoot_1536,period_ns,0.651042
+coltsfoot_1536,power_mw,109.635
+coltsfoot_1536,setup_slack_ns,0.013255
+coltsfoot_1536,sweep_cycles_per_comb,62
+coltsfoot_1536,synth_cells,71787
+coltsfoot_1536,timed_endpoints,87561
+coltsfoot_1536,wire_length_um,479474
 coltsfoot_eco,bench_cycles_per_comb,28862
 coltsfoot_eco,bench_evict_coincidence_hits,3
 coltsfoot_eco,bench_lanes,15
