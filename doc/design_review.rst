@@ -218,7 +218,7 @@ interface specification is named.
      - The grade's locked limits scale the figures to 3.125 mW and
        5.21 mW (specification, section 11).
      - The grade's sign-off ``power`` and ``ir`` checks in runs W9 and
-       R3 (``runs/runs.rst``, section 24)
+       R3 (``runs/runs.rst``, sections 24 and 25): 109.6 mW, drop 1.64%
    * - 18
      - The grade's port shares were given as the period less the
        external budget (361 ps for a tone input, 291 ps for a report

@@ -638,3 +638,12 @@ stage, the floorplan and scan check, the flow gate (setup +7.4 ps, hold
 and sdc passed), ``lock,design,bench`` (design 14/14, bench 14/14) and
 equivalence of the routed netlist with the patched RTL (EQUIVALENT in
 25 s).
+
+25. Release run R3
+==================
+
+R3 ran ``make g1536-signoff SIGNOFF_ARGS="--release -j 6"`` on a clean
+clone of commit 100a274 beside the lock. It rebuilt G3 byte for byte,
+ended SIGNOFF PASS with 30 checks passed (``lock``, ``rebuilt`` and
+``record`` among them) and nothing open, and every own check passed on
+G3 after it. Release 1.2 is that commit (``runs/release_1_2.rst``).
