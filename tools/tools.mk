@@ -101,3 +101,25 @@ comma := ,
 
 # The targets above must not become the default goal.
 .DEFAULT_GOAL := all
+
+# ======================================================================
+# Routing around held wiring (OpenROAD)
+# ======================================================================
+
+# The release 1.3 ECO routes its new nets around the start wiring, held
+# as special nets. laypnr's detailed_route stops there after its first
+# pass with shorts against the held wiring (tools/logs/route_held.txt),
+# so OpenROAD's router runs this one step.
+HELD_ROUTER = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# ======================================================================
+# One module alone (gatesyn), for the gate count of a patch
+# ======================================================================
+
+# Built for area with no clock, so that the count follows the logic.
+MODULE_LIBS = $(foreach group,SIMPLE_LVT INVBUF_LVT AO_LVT OA_LVT SIMPLE_RVT,\
+                --lib $(wildcard $(TOOL_LIB_DIR)/asap7sc7p5t_$(group)_SS_nldm_*.lib.gz)) \
+              --lib $(TOOL_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+              --lib $(TOOL_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+MODULE_SYNTH = gatesyn --top $(1) $(MODULE_LIBS) --threads $(TOOL_THREADS) --same-polarity -o $(2) $(3) \
+                 > $(2:.v=.log) 2>&1 || { tail -n 20 $(2:.v=.log); exit 1; }
