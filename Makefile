@@ -146,6 +146,7 @@ $(PICTURE): $(PNR_DIR)/6_final.odb scripts/layout_picture.py
 -include flow/views.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/spares.mk
 
 # ----------------------------------------------------------------------
 # Checks and sign-off
