@@ -243,23 +243,42 @@ ci-flow: $(PNR_DIR)/6_final.odb
 # size through detailed routing and the ECO stage, the scan shift
 # simulation of the routed netlist, the early sign-off on the placed
 # design, equivalence of the routed netlist with the RTL, and the
-# release 1.1 ECO on that layout, and the 1,536 MHz grade's flow and
-# checks. Each step stops the run on a failure.
-CI_SIGNOFF := build/signoff/ci
+# release 1.1 ECO on that layout; beside them the 1,536 MHz grade's flow
+# and checks and the release 1.3 ECO on the grade's layout. Each step
+# stops the run on a failure, and the summary counts the steps that ran.
+CI_SIGNOFF      := build/signoff/ci
+CI_STEPS        := build/ci_steps
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
+define ci_step
+	$(2)
+	@mkdir -p $(CI_STEPS) && touch $(CI_STEPS)/$(1)
+endef
+
+.PHONY: ci-release ci-levels
+
+ci-release:
+	$(call ci_step,model,python3 model/test_model.py)
+	$(call ci_step,address_map,python3 model/address_map.py)
+	$(call ci_step,function,signoff run signoff/coltsfoot.toml --only $(FUNCTION_CHECKS) -j 6 --out $(CI_SIGNOFF)/function)
+	$(call ci_step,xcheck,$(MAKE) xcheck)
+	$(call ci_step,gate_activity,$(MAKE) gate-activity)
+	$(call ci_step,flow,$(MAKE) ci-flow)
+	$(call ci_step,scan_shift,$(MAKE) scan-shift)
+	$(call ci_step,early,signoff run signoff/coltsfoot.toml --early $(PNR_DIR)/2_2_place.def -j 6 --out $(CI_SIGNOFF)/early)
+	$(call ci_step,equiv,$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_final.v)
+	$(call ci_step,release_1_1,$(MAKE) ci-eco)
+
+ci-levels:
+	$(call ci_step,release_1_2,$(MAKE) g1536-ci-grade)
+	$(call ci_step,release_1_3,$(MAKE) ci-spares)
+
+# The patched copies are made first, since both halves read them.
 ci:
-	python3 model/test_model.py
-	python3 model/address_map.py
-	signoff run signoff/coltsfoot.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_SIGNOFF)/function
-	$(MAKE) xcheck
-	$(MAKE) gate-activity
-	$(MAKE) ci-flow
-	$(MAKE) scan-shift
-	signoff run signoff/coltsfoot.toml --early $(PNR_DIR)/2_2_place.def -j 8 --out $(CI_SIGNOFF)/early
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_final.v
-	$(MAKE) ci-eco
-	$(MAKE) g1536-ci-grade
-	@echo "12 passed, 0 failed"
+	rm -rf $(CI_STEPS)
+	$(MAKE) eco-source spares-source
+	$(MAKE) -j 2 ci-release ci-levels
+	@echo "$$(ls $(CI_STEPS) | wc -l) steps passed: $$(ls $(CI_STEPS) | paste -sd ' ')"
 
 clean:
 	rm -rf $(PNR_DIR) build/synth

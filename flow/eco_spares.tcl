@@ -618,9 +618,9 @@ proc free_fill {row first last} {
 }
 
 # REVISION cells start at the mean of the cells that they connect, and
-# each metal bit's tie cells beside its field gate. A field gate starts
-# at the driver of the response bit, so that the long wire to the
-# capture register is driven by the faster gate.
+# each metal bit's tie cells beside the gate that takes the bit. A
+# field gate starts at the driver of its response bit, so that the long
+# wire to the capture register is driven by the faster gate.
 set revision_insts [lrange $added 0 [expr {$revision_cells - 1}]]
 foreach inst $revision_insts {
   if {[string match "registers.revision_ties*" [$inst getName]]} continue
@@ -658,14 +658,15 @@ puts $plan_file "# cells [join [lmap {kind_name master number} $composition {str
 puts $plan_file "group,kind,x_um,y_um"
 set spares {}
 set group_index 0
-foreach entry $plan {
-  lassign $entry kind x y
-  set group [format %02d $group_index]
-  set tie [new_cell spare_${group}_tie $tie_master]
-  set low [odb::dbNet_create $block spare_${group}_low]
+set group_centres {}
+
+proc add_group {kind x y} {
+  set group [format %02d $::group_index]
+  set tie [new_cell spare_${group}_tie $::tie_master]
+  set low [odb::dbNet_create $::block spare_${group}_low]
   [$tie findITerm L] connect $low
   set members [list $tie]
-  foreach {kind_name master number} $composition {
+  foreach {kind_name master number} $::composition {
     for {set k 0} {$k < $number} {incr k} {
       set inst [new_cell spare_${group}_${kind_name}_$k $master]
       foreach iterm [$inst getITerms] {
@@ -678,13 +679,52 @@ foreach entry $plan {
   }
   touch $low
   pack $members $x $y
+  set x0 ""
   foreach inst $members {
     $inst setDoNotTouch 1
-    lappend spares $inst
+    lappend ::spares $inst
+    set box [$inst getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
   }
   $low setDoNotTouch 1
-  puts $plan_file "$group,$kind,[format %.3f [ord::dbu_to_microns $x]],[format %.3f [ord::dbu_to_microns $y]]"
-  incr group_index
+  lappend ::group_centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  puts $::plan_file "$group,$kind,[format %.3f [ord::dbu_to_microns $x]],[format %.3f [ord::dbu_to_microns $y]]"
+  incr ::group_index
+}
+
+foreach entry $plan {
+  add_group {*}$entry
+}
+
+# A group packed away from its point can leave row sites beyond the
+# limit. The first such site gets a further group, until none is left.
+set limit [ord::microns_to_dbu [expr {$::env(SPARE_LIMIT) - 1.0}]]
+while 1 {
+  set beyond ""
+  foreach sample $samples {
+    lassign $sample x y
+    set reached 0
+    foreach centre $group_centres {
+      lassign $centre cx cy
+      if {abs($x - $cx) + abs($y - $cy) <= $limit} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      set beyond $sample
+      break
+    }
+  }
+  if {$beyond eq ""} break
+  puts "eco: row site at [ord::dbu_to_microns [lindex $beyond 0]] [ord::dbu_to_microns [lindex $beyond 1]] beyond reach, one more group"
+  add_group reach {*}$beyond
 }
 close $plan_file
 puts "eco: $group_index spare groups, [llength $spares] spare cells, $removed_fill fill cells removed"

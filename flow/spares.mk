@@ -16,7 +16,7 @@ SPARES_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 SPARES_SIGNOFF  := build/signoff/coltsfoot_spares
 
 .PHONY: spares-source spares-synth spares-stage spares-bounds spares-gds spares-checks spares-views \
-        spares-views-commit spares-picture spare-pool-check ci-spares spares-signoff
+        spares-views-commit spares-picture spare-pool-check ci-spares spares-signoff spares-trial
 
 # ----------------------------------------------------------------------
 # Patched copy
@@ -62,9 +62,10 @@ export SPARE_PITCH     = 20
 export SPARE_REACH     = 18
 export SPARE_TRACK_INSET = 60
 export SPARE_TAKEN_TRACKS = 1
+export SPARE_LIMIT = 20
 
 SPARES_START   := build/g1536/pnr/6_final
-SPARES_VARS    := $(COMMON_VARS) $(ROUTE_VARS) SPARE_PITCH SPARE_REACH SPARE_TRACK_INSET SPARE_TAKEN_TRACKS
+SPARES_VARS    := $(COMMON_VARS) $(ROUTE_VARS) SPARE_PITCH SPARE_REACH SPARE_TRACK_INSET SPARE_TAKEN_TRACKS SPARE_LIMIT
 SPARES_STAGE    = @start=$$(date +%s); \
 	$(2) $(PNR) $(1) > $(SPARES_PNR_DIR)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(SPARES_PNR_DIR)/logs/$(3).log; exit 1; }; \
@@ -211,3 +212,44 @@ ci-spares: $(SPARES_PNR_DIR)/6_final.odb $(SPARES_NETLIST)
 spares-signoff: $(SPARES_PNR_DIR)/6_final.gds $(SPARES_NETLIST) spares-views
 	signoff run signoff/coltsfoot_spares.toml $(SIGNOFF_ARGS)
 	$(MAKE) spares-checks
+
+# ----------------------------------------------------------------------
+# Metal-only trial
+# ----------------------------------------------------------------------
+
+# Metal revision bit TRIAL_BIT set to 1 on a copy of the release 1.3
+# layout, by wiring alone, then judged for frozen (base layers kept),
+# routing, drc and lvs. The trial is not a release.
+TRIAL_DIR     := build/trial
+TRIAL_PNR_DIR := $(TRIAL_DIR)/pnr
+export TRIAL_BIT = 0
+
+ifeq ($(GRADE),)
+$(TRIAL_PNR_DIR)/6_1_patched.def: $(SPARES_PNR_DIR)/6_final.odb flow/metal_trial.tcl
+	@mkdir -p $(TRIAL_PNR_DIR)/logs $(TRIAL_PNR_DIR)/reports
+	@echo "stage metal_trial"
+	PNR_DIR=$(TRIAL_PNR_DIR) TRIAL_START=$(SPARES_PNR_DIR)/6_final SDC_FILE=constraints/flow_1536.sdc \
+	  $(PNR) flow/metal_trial.tcl > $(TRIAL_PNR_DIR)/logs/6_1_patched.log 2>&1 \
+	  || { tail -n 30 $(TRIAL_PNR_DIR)/logs/6_1_patched.log; exit 1; }
+
+$(TRIAL_PNR_DIR)/6_final.odb: $(TRIAL_PNR_DIR)/6_1_patched.def flow/hold_wires.tcl flow/route_held.tcl \
+                              scripts/def_splice.py flow/spares_import.tcl flow/spares_finish.tcl
+	PNR_DIR=$(TRIAL_PNR_DIR) ROUTE_DEF=$(TRIAL_PNR_DIR)/6_1_patched.def ROUTE_NETS=$(TRIAL_PNR_DIR)/6_1_route_nets.txt \
+	  HOLD_OUT=$(TRIAL_PNR_DIR)/6_2_held.def $(PNR) flow/hold_wires.tcl > $(TRIAL_PNR_DIR)/logs/6_2_held.log 2>&1
+	PNR_DIR=$(TRIAL_PNR_DIR) ROUTE_DEF=$(TRIAL_PNR_DIR)/6_2_held.def ROUTE_NETS=$(TRIAL_PNR_DIR)/6_1_route_nets.txt \
+	  ROUTE_OUT=$(TRIAL_PNR_DIR)/6_2_routed.def $(HELD_ROUTER) flow/route_held.tcl > $(TRIAL_PNR_DIR)/logs/6_2_routed.log 2>&1
+	python3 scripts/def_splice.py --patched $(TRIAL_PNR_DIR)/6_1_patched.def --routed $(TRIAL_PNR_DIR)/6_2_routed.def \
+	  --nets $(TRIAL_PNR_DIR)/6_1_route_nets.txt --out $(TRIAL_PNR_DIR)/6_3_spliced.def
+	PNR_DIR=$(TRIAL_PNR_DIR) $(PNR) flow/spares_import.tcl > $(TRIAL_PNR_DIR)/logs/6_3_spliced.log 2>&1
+	PNR_DIR=$(TRIAL_PNR_DIR) SDC_FILE=constraints/flow_1536.sdc FUNC_SDC=constraints/func_1536.sdc \
+	  $(PNR) flow/spares_finish.tcl > $(TRIAL_PNR_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -n 30 $(TRIAL_PNR_DIR)/logs/6_final.log; exit 1; }
+
+$(TRIAL_PNR_DIR)/6_final.gds: $(TRIAL_PNR_DIR)/6_final.odb scripts/def_to_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/def_to_gds.py \
+	  -rd def_file=$(TRIAL_PNR_DIR)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd vts="$(VT_TAGS)" > $(TRIAL_PNR_DIR)/logs/6_final_gds.log 2>&1
+
+spares-trial: $(TRIAL_PNR_DIR)/6_final.gds
+	signoff run signoff/coltsfoot_trial.toml --only frozen,routing,drc,lvs -j 6 --out build/signoff/coltsfoot_trial
+endif
