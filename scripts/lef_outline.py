@@ -342,6 +342,28 @@ def obstruction_lines(obstructions, carves, tiles, ranks, top_layer, units, drop
 # Main
 # ======================================================================
 
+def supply_pins_last(lines):
+    """Moves the supply pins behind the signal pins, keeping each group's
+    order. A layout read back from DEF holds its supply pins first, and
+    the abstract must not change with that."""
+    head, signal, supply, tail = [], [], [], []
+    block = None
+    for line in lines:
+        match = re.match(r"  PIN (\S+)", line)
+        if match:
+            block = [line]
+            continue
+        if block is not None:
+            block.append(line)
+            if line.startswith("  END "):
+                is_supply = any(re.match(r"\s*USE (POWER|GROUND)", item) for item in block)
+                (supply if is_supply else signal).append(block)
+                block = None
+            continue
+        (tail if signal or supply else head).append(line)
+    return head + [line for block in signal + supply for line in block] + tail
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract LEF as written by the router")
@@ -363,7 +385,7 @@ def main():
         header += ["# Each signal pin keeps a corridor free of obstructions to the edge.\n"]
         with open(args.lef) as handle:
             lines = handle.readlines()
-        out, dropped = rewrite(lines, outline, units, layers, spacing, args.top_layer, header)
+        out, dropped = rewrite(supply_pins_last(lines), outline, units, layers, spacing, args.top_layer, header)
     except (Fault, OSError) as error:
         print("lef_outline: %s" % error, file=sys.stderr)
         return 1
