@@ -244,6 +244,65 @@ interface specification is named.
        checked against the machine's fit before placement.
      - Synthesis S8 of the grade: 71,803 cells (``runs/runs.rst``,
        section 23)
+   * - 20
+     - About 60 groups go into rows 67% full, and the router moves
+       neighbouring nets and clock trunks at each site, so
+       ``nets_rerouted`` exceeds a bound taken from the new nets and
+       release 1.2's slack figures shift by several ps.
+     - high
+     - The new nets are routed with every other net held, as special
+       wiring in a scratch copy spliced into the patched DEF. Timing is
+       held to the locked limits, and its change from release 1.2 is
+       reported (specification, section 12.1).
+     - The release 1.3 sign-off ``frozen`` figures (``nets_rerouted``
+       against its derived bound) and ``slack``, with the change from
+       release 1.2 in the run record (``runs/release_1_3.rst``)
+   * - 21
+     - Copying the fan-in cones of the changed read-data and error
+       registers replaces the whole read multiplexer, so cells of G3 are
+       removed and ``[frozen]`` placement fails.
+     - medium
+     - The ECO adds the register as an override in front of the existing
+       capture registers (an address compare, a gate on each field bit, a
+       mask on the error term), removing no cell, and equivalence proves
+       it against the patched RTL.
+     - ``frozen`` with ``cells_removed`` 0, and equivalence of the ECO
+       netlist with the patched RTL (``make ci-spares``, release 1.3
+       sign-off)
+   * - 22
+     - A macro channel is narrower than the 20 um grid, so hold buffers
+       and read registers beside an SRAM's pin edge lie 35 to 40 um from
+       any group, and a check that only reports the distance passes.
+     - medium
+     - One more group in each macro channel, found by query, and the pool
+       check fails when any standard cell is farther than 20 um from
+       every group.
+     - The pool check on the release 1.3 layout, and once on a copy with
+       one group deleted, where it failed (``runs/runs.rst``, section 26)
+   * - 23
+     - A spare flip-flop in ``report_stream`` joined to its nearest leaf
+       can land on ``pclk`` (an unsynchronized crossing) or behind a
+       clock gate that is off while its unit idles.
+     - medium
+     - A spare flip-flop joins a leaf of the same clock and the same
+       clock gate as the logic that it joins (specification, section
+       12.2). The pool check reports each group's distance to the nearest
+       leaf of each clock.
+     - The pool check's report, and the ``frozen``, ``routing``, ``drc``
+       and ``lvs`` checks of the metal-only trial (``runs/runs.rst``,
+       section 26). The trial joins no flip-flop, so its crossings and
+       equivalence were not run.
+   * - 24
+     - Releases 1.0 to 1.2 answer a read of 0x0020 with PSLVERR, and
+       revision 0 would read as 0, the same data as an unmapped address,
+       so software cannot tell the parts apart.
+     - low
+     - REVISION carries the base release 0x13 in bits [15:8], and the
+       interface specification and the integration notes state that
+       PSLVERR at 0x0020 marks a part without the register.
+     - The bench run ``+test=revision`` of release 1.3, which reads
+       REVISION (0x0000_1300), writes it and reads it again, and reads
+       0x0024 (PSLVERR)
 
 2. Method
 =========
@@ -259,4 +318,7 @@ same kind, made on the interrupt, table, enable and entry-read behaviour
 after the first fixes. Rows 17 to 19 come from a third review, of the
 1,536 MHz grade's section and its locked limits, made from the
 requirements and the plan alone against the budgets and the limits that
-the faster clock creates.
+the faster clock creates. Rows 20 to 24 come from a fourth review, of the
+spare-cell and revision section, made from the requirements and the plan
+alone at the limits and mode changes that an ECO on a routed layout and a
+later metal-only change create.

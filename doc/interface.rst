@@ -416,6 +416,24 @@ the synchronized IRQ_STATUS bits that IRQ_ENABLE selects. It rises within
 the clearing write completes. A read of IRQ_STATUS returns the ``clk``
 domain's value.
 
+3.7 Revision
+------------
+
+From release 1.3, REVISION at 0x0020 identifies the part. BASE (bits
+[15:8]) is the base release, 0x13, which only a new base layout changes.
+METAL (bits [3:0]) is the metal revision, 0 in release 1.3, which a
+metal-only change of the layout raises. Every other bit reads 0, so
+release 1.3 reads 0x0000_1300. A write is ignored and completes without
+PSLVERR, and a read completes without PSLVERR. The access is carried into
+``clk`` and back as for any other ``clk`` register, with the same wait
+states, and follows the reset rules of section 3.1.
+
+In releases 1.0 to 1.2, 0x0020 is not mapped, so an access to it
+completes with PSLVERR and a read returns 0. Software tells the releases
+apart by that PSLVERR, since a METAL field of 0 alone would read like an
+unmapped address. The next offset, 0x0024, stays unmapped in every
+release.
+
 4. Clocks, resets and sequencing
 ================================
 

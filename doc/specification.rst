@@ -679,3 +679,120 @@ grade's abstract with release 1.0's committed file, and its Liberty with
 with ``make g1536-own-checks``; the port report (``make port-report``)
 gives the worst setup slack of each ``clk`` port group at SS with the
 delay spent inside the block, and fails below ``PORT_MARGIN``.
+
+12. Release 1.3, spare cells and REVISION
+=========================================
+
+Release 1.3 prepares the 1,536 MHz grade for changes in metal only, so
+that a fix found after tape-out can reuse the base masks. It is release
+1.2 with two additions: a pool of spare cells over the standard-cell area
+and the read-only REVISION register of the interface specification
+(section 3.7), whose metal field is driven by tie cells. Ports, function
+otherwise, clocks, modes, limits and period are release 1.2's, and the
+abstract stays release 1.0's file.
+
+12.1 Method
+-----------
+
+Release 1.3 is an ECO on release 1.2's routed layout G3, as release 1.1
+was on release 1.0's. ``eco/revision_rtl.patch`` (the RTL) and
+``eco/revision_tb.patch`` (the testbench) are applied by
+``make spares-source`` to a copy of release 1.2's source, which is release
+1.1's patched copy. ``make spares-stage`` then edits G3 in
+``build/spares/pnr`` with every start cell locked:
+
+============================ ==================================================
+step                         action
+============================ ==================================================
+REVISION decode              the held address compared with 0x0020 (three
+                             AND5, one AND4), and the read term with the held
+                             ``write``
+override                     an OR2 on the capture registers' bits 8, 9 and 12,
+                             an AO21 on bits 0 to 3 whose other input is the
+                             bit's tie-low cell, and an AND2 mask on the error
+                             term; no cell of G3 is removed
+metal tie cells              one TIELO for each of bits 0 to 3, with an unused
+                             TIEHI beside the gate that takes the bit
+spare groups                 planned on tiles, packed into fill, tied
+nets                         the new and changed nets routed with every other
+                             net held, and spliced into the patched DEF
+============================ ==================================================
+
+The capture registers sit behind the response's clock gate, so the
+override needs no enable term. The response bits reach them late, so the
+field gates are SLVT and start at the bit's driver, where they drive the
+long wire to the register.
+
+A spare group holds 20 cells: 2 ``DFFHQNx1``, 3 ``NAND2x1``, 3 ``NOR2x1``,
+2 ``AOI21x1``, 2 ``OAI21x1``, 2 ``AO22x1``, 1 ``XOR2xp5``, 2 ``INVx1``,
+2 ``BUFx2`` and 1 ``TIELOx1``. ``XOR2x1`` has its inputs on M2 and the
+flip-flop has M2 of its own, so the former is left out and the latter is
+placed only under free M2. Every input, the flip-flops' clock pins
+included, is tied to the group's tie cell, every output is open, and every
+spare is ``dont_touch``. The flip-flops have no scan pins, so no spare is
+on a chain, and no spare is on a clock net.
+
+Groups are planned on tiles of at most 20 um a side over the core (15 by
+8 tiles of 19.15 by 17.82 um). Each tile that holds rows gets a group at
+the centre of its row area, and a group is dropped again where the others
+already reach every row site within 18 um. One more group goes into each
+macro channel, found by query as the gap between two macros that face each
+other closer than 20 um with no macro between them. The packer then puts a
+group's cells, a site apart, into the fill runs nearest to its point
+under which one M2 track inside the row is free and at most one of the
+row's tracks is taken, so that every pin has a way in with the start
+wiring held. A point in full rows so moves to the nearest gap, and where
+the moved groups leave a row site more than 19 um from every group a
+further group is placed there.
+
+The router would otherwise move neighbouring nets and clock trunks at
+every site. In a scratch copy of the patched DEF (``flow/hold_wires.tcl``)
+every routed net that is not new or changed becomes special wiring with
+its own shapes, a second router routes the new and changed nets around it
+(``flow/route_held.tcl``; tools/README.rst names it), and
+``scripts/def_splice.py`` takes their wiring back into the patched DEF.
+The design's router then clears the few spacings on which the two
+routers' rule decks differ, and writes the files.
+
+12.2 Metal-only changes
+-----------------------
+
+A later change uses the pool in metal only. It keeps every base layer:
+the same cells in the same places, fill included. It reconnects spares
+and tie cells with new wiring on the metal layers, and is signed off with
+a ``[frozen]`` table whose ``keep`` holds ``base_layers`` besides the
+ports, pins, pin order, outline, placement and clock tree. A spare
+flip-flop that a change uses joins a leaf of the same clock and of the
+same clock gate as the logic that it joins, never merely the nearest
+leaf, because ``pclk`` and gated ``clk`` leaves lie side by side at the
+left edge. The pool check gives each group's distance to the nearest
+leaf of each clock. A change that uses a gate ties its unused inputs to
+the group's tie net as before. The change sets METAL by moving a bit's
+net from its tie-low cell to the tie-high cell beside it, and raises the
+bench's expected REVISION value with it.
+
+12.3 Checks
+-----------
+
+``signoff/coltsfoot_spares.toml`` includes the grade's locked limits and
+``signoff/coltsfoot_spares.goals.toml``, which ``make spares-bounds``
+writes from the patch's gate count and the pool's plan. The gate count is
+the growth of the register file synthesized alone before and after the
+patch, since a whole-block synthesis moves by more than the patch. The
+ECO may add 2 cells and reroute 4 nets a gate, plus the planned groups of
+20 cells with one tie net each, and removes and moves no cell.
+
+The project's own pool check (``make spare-pool-check``,
+``scripts/spare_pool_check.py``) reads the routed DEF and the plan. It
+reports each group's position and composition, every standard cell's
+distance to its nearest group, each group's distance to the nearest leaf
+of ``clk`` and ``pclk``, and every spare's tied inputs and open outputs.
+It fails on a planned group without its cells, a spare outside the plan,
+a connected output, an input off its group's tie net, a scan flip-flop or
+a clock net among the spares, and a standard cell farther than 20 um
+(Manhattan, centre to group centre) from every group.
+
+The metal-only trial (``make spares-trial``) moves METAL bit 0 to its
+tie-high cell on a copy of the routed layout in ``build/trial`` and runs
+``frozen`` with ``base_layers`` kept, ``routing``, ``drc`` and ``lvs`` of
+``signoff/coltsfoot_trial.toml``. It is not a release.
