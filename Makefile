@@ -27,11 +27,14 @@ endef
 
 # A stamp holds the checksums of a stage's files and the values of its
 # settings. It is rewritten only when they change, so make redoes a
-# stage on a change of content and never on a date alone.
+# stage on a change of content and never on a date alone. Each make
+# writes its own temporary file, since the two halves of make ci check
+# the patched copy's stamp at the same time.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';) } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$$(mktemp $@.XXXXXX); \
+	{ md5sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';) } > $$new; \
+	cmp -s $$new $@ && rm $$new || mv $$new $@
 endef
 
 .PHONY: all synth floorplan place cts route finish eco gds picture views \

@@ -198,14 +198,18 @@ spares-picture: $(SPARES_PNR_DIR)/6_final.odb scripts/layout_picture.py
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------
 
-# The ECO stage at full size with its router and slack gate, the lock,
-# design and testbench checks of the release's configuration, the pool
-# check, and equivalence of the ECO netlist with the patched RTL
+# The ECO stage at full size with its router gate, the lock, design,
+# testbench and slack checks of the release's configuration, the pool
+# check, and equivalence of the ECO netlist with the patched RTL. The
+# stage's own timing reads about 6 ps below sign-off's on the spliced
+# layout (-7.0 against +1.5 ps), so the slack gate is sign-off's check.
+SPARES_FLOORPLAN_CHECK = python3 scripts/floorplan_check.py --start build/g1536/pnr/1_5_scan_swap.def
+
 ci-spares: $(SPARES_PNR_DIR)/6_final.odb $(SPARES_NETLIST)
-	$(FLOORPLAN_CHECK) --placed $(SPARES_PNR_DIR)/6_final.def
+	$(SPARES_FLOORPLAN_CHECK) --placed $(SPARES_PNR_DIR)/6_final.def
 	python3 scripts/flow_gate.py --log $(SPARES_PNR_DIR)/logs/6_final.log --stage 6_final \
-	  --drc $(SPARES_PNR_DIR)/6_final.drc.rpt --pending signoff/pending --name coltsfoot_spares
-	signoff run signoff/coltsfoot_spares.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF)/spares_function
+	  --drc $(SPARES_PNR_DIR)/6_final.drc.rpt --pending signoff/pending --name coltsfoot_spares --slack-by-signoff
+	signoff run signoff/coltsfoot_spares.toml --only lock,design,bench,slack -j 8 --out $(CI_SIGNOFF)/spares_function
 	$(MAKE) -s spare-pool-check
 	$(MAKE) equiv NETLIST=$(SPARES_NETLIST) RTL_FILES="$(SPARES_RTL)" EQUIV_NETLIST=$(SPARES_PNR_DIR)/6_final.v
 

@@ -19,6 +19,8 @@ parser.add_argument("--stage", default="5_finish", help="stage name in its figur
 parser.add_argument("--drc", required=True, help="router checker report")
 parser.add_argument("--pending", required=True, help="pending list")
 parser.add_argument("--name", default="coltsfoot", help="configuration name in the pending keys")
+parser.add_argument("--slack-by-signoff", action="store_true",
+                    help="print the stage's slack, and leave its judgement to the sign-off slack check that follows")
 arguments = parser.parse_args()
 
 pending = set()
@@ -49,6 +51,8 @@ misses = []
 for name in ("setup_wns_ss", "hold_wns_ff"):
     if name not in figures:
         misses.append(f"{name} missing from the figures of {arguments.stage}")
+    elif figures[name] < 0 and arguments.slack_by_signoff:
+        print(f"note: {name} {figures[name]} ps at the stage is left to the sign-off slack check")
     elif figures[name] < 0 and f"{arguments.name}:slack" not in pending:
         misses.append(f"{name} {figures[name]} ps is negative and {arguments.name}:slack is not pending")
 

@@ -20,8 +20,8 @@ gds   = "build/spares/pnr/6_final.gds"
 [frozen]
 start  = "build/g1536/pnr/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*", "registers.revision_ties.*", "eco_revision_*"]
-reason = "the spare-cell pool, the REVISION tie cells and the REVISION override gates are new cells placed into gaps of release 1.2's rows"
+except = ["spare_*"]
+reason = "the spare flip-flops are new cells whose clock pins are tied low, which the clock tree's comparison counts as changes; no spare is on a clock net"
 
 # ----------------------------------------------------------------------
 # Modes
