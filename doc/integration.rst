@@ -594,3 +594,40 @@ The bumps of section 5 stay as they are. The supply current at TT rises
 with the power, by about 4% (109.6 mW against 105.6 mW, about 157 mA at
 0.7 V), and the drop left to the levels above shrinks from 1.41% to
 1.36% of the rail.
+
+13. Release 1.3, spare cells and REVISION
+=========================================
+
+Release 1.3 is release 1.2 with a pool of spare cells and the read-only
+REVISION register, made as an ECO on release 1.2's routed layout. Its
+function, clocks, modes and port budgets are release 1.2's, and its
+abstract equals release 1.0's file byte for byte (``make spares-views``),
+so a top placed for release 1.2 takes release 1.3 in the same place with
+the same pins, corridors, straps, obstructions and bumps.
+
+======= ========= ============= ================================ =====================================
+release commit    ``clk``       function                         views
+======= ========= ============= ================================ =====================================
+1.3     see       1,536 MHz     release 1.2 with REVISION        ``views/coltsfoot.lef``,
+        README                  (interface, section 3.7)         ``views/release_1_3/``
+======= ========= ============= ================================ =====================================
+
+A modem top that takes release 1.3 changes the following.
+
+- Register: REVISION at 0x0020 reads 0x0000_1300 (BASE 0x13, METAL 0).
+  In releases 1.0 to 1.2 an access to 0x0020 completes with PSLVERR,
+  which marks a part without the register, so driver software reads
+  0x0020 and takes PSLVERR as release 1.2 or earlier.
+- Liberty: ``views/release_1_3/coltsfoot_ss.lib`` and
+  ``coltsfoot_ff.lib``. The netlist, parasitics, GDS and both modes' SDC
+  are rebuilt in ``build/spares/pnr/views/`` by ``make spares-views``.
+  The ports' arcs are release 1.2's within the figures below, since no
+  port path changed.
+- Leakage and power: the 2,020 spare cells draw leakage only, and the
+  REVISION logic switches only on register reads. The figures are in the
+  table below.
+- Metal-only changes: a later metal-only release keeps every base layer
+  of release 1.3, so its abstract, pins and placement stay as they are;
+  its Liberty and netlist are renewed with it, and its REVISION METAL
+  field rises. The specification, section 12.2, gives the rules for the
+  spare cells.

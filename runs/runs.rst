@@ -647,3 +647,77 @@ clone of commit 100a274 beside the lock. It rebuilt G3 byte for byte,
 ended SIGNOFF PASS with 30 checks passed (``lock``, ``rebuilt`` and
 ``record`` among them) and nothing open, and every own check passed on
 G3 after it. Release 1.2 is that commit (``runs/release_1_2.rst``).
+
+26. Release 1.3 ECO (S9, P1 to P9, T1)
+======================================
+
+S9 synthesized release 1.3's patched copy at 651.042 ps with the grade's
+settings: 70,302 cells, the reference of the equivalence checks. It is
+1,501 cells fewer than S8 for a patch of a few dozen gates, because the
+whole-block synthesis picks its structures afresh, so the change bounds
+take the patch's gate count from the register file synthesized alone:
+2,661 cells before the patch and 2,691 after it, 30 gates
+(``make spares-bounds``).
+
+Every P run is ``make spares-stage`` on release 1.2's layout G3, rebuilt
+on this machine with its Liberty equal to ``views/release_1_2``. The
+runs went as follows.
+
+==== ============================================ ==========================================
+run  change                                       result
+==== ============================================ ==========================================
+P1   groups legalized from the fill nearest       10 spare pins without access with every
+     to each point, new nets routed around        start wire held
+     held wiring
+P2   only fill under at most 1 taken M2 track     pins reached, but the router stopped after
+                                                  its first pass with 2,102 violations;
+                                                  groups spread over up to 34 um
+P3   only the clock nets held, the rest           6,185 violations after 4 rounds and 2,341
+     movable (the plan's rejected method)         start nets moved: stopped
+P4   cells packed a site apart into fill runs     the design's router: 1,800 violations
+     under one free inner M2 track                after its first pass (``tools/logs``);
+                                                  the open router: 0 in 4.7 min; 29 shorts
+                                                  at flip-flops' own M2 and XOR2x1's M2 pins
+P5   flip-flops only under clear M2, XOR2xp5      16 corner and end-of-line spacings after
+                                                  the splice; one repair pass: 0. Setup
+                                                  -18.8 ps at the stage (field gate AO21x1)
+P6   SLVT field gates, started at the driver      -6.0 ps at the stage; sign-off setup
+                                                  +1.5 ps; pool check: 30 cells 20.3 to
+                                                  21.9 um from every group
+P7   variants: the term in front of a final       -8.0 to -11.2 ps at the stage: not kept
+     inverter, OR2x4, a start halfway to the
+     register
+P8   a further group wherever a row site is       100 groups; one cell 20.09 um away, since
+     beyond 19.5 um of every group                the legalizer moved a group
+P9   the same beyond 19 um                        101 groups, 2,020 spares, largest distance
+                                                  18.90 um, 0 router violations, sign-off
+                                                  setup +1.5 ps: the release 1.3 layout
+==== ============================================ ==========================================
+
+In P3 the router moved neighbours at nearly every site, which is the
+failing case of review row 20; holding every start wire as special
+wiring is what kept them in place. The pin access of P1 and P2 and the
+shorts of P4 came from the held wiring over the new cells, so the packer
+now chooses sites by the M2 tracks above them. The design's router does
+not route around held wiring (``tools/README.rst``, section 2), so the
+open router runs that one step.
+
+P9's worst setup paths at SS in sign-off (``signoff run
+signoff/coltsfoot_spares.toml --only slack``) are the new field gates on
+the response bits 0 and 2 (+1.5 and +4.7 ps) and the address of
+``profile_store.macro[3]`` (+5.7 ps), whose address flip-flop now also
+feeds the REVISION compare; release 1.2's worst, the lane 14 multiplier
+stage, stays at +13.3 ps. The capture registers stand 25 um and more
+from the response logic in G3, so the field gate adds a gate to a long
+wire. Hold stays at +10.6 ps at FF.
+
+The pool check (``make spare-pool-check``) passed on P9 with 83,383
+standard cells within 18.90 um of a group. On a copy of P9's DEF with
+group 37's 20 cells and its tie net deleted it failed with 92 faults:
+the planned group without cells, and 91 cells 20.0 to 21.8 um from every
+group.
+
+T1 is the metal-only trial (``make spares-trial``) on a copy of P9 in
+``build/trial``: METAL bit 0 moved from its tie-low cell to the tie-high
+cell beside it, one net routed around the held wiring, 0 router
+violations.
