@@ -223,7 +223,8 @@ own-checks: $(FINAL_DB)
 SIGNOFF_ARGS ?=
 
 # Release 1.0, then the release 1.1 ECO on its routed database, then
-# the 1,536 MHz grade (release 1.2) from its own synthesis. Each runs its
+# the 1,536 MHz grade (release 1.2) from its own synthesis, then the
+# release 1.3 ECO on the grade's routed database. Each runs its
 # configuration and the project's own checks on its layout.
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
@@ -231,6 +232,7 @@ signoff: gds views
 ifeq ($(GRADE),)
 	$(MAKE) eco-signoff
 	$(MAKE) g1536-signoff
+	$(MAKE) spares-signoff
 endif
 
 ci-flow: $(PNR_DIR)/6_final.odb

@@ -720,4 +720,26 @@ group.
 T1 is the metal-only trial (``make spares-trial``) on a copy of P9 in
 ``build/trial``: METAL bit 0 moved from its tie-low cell to the tie-high
 cell beside it, one net routed around the held wiring, 0 router
-violations.
+violations. Its sign-off (``signoff run signoff/coltsfoot_trial.toml
+--only frozen,routing,drc,lvs``, with ``base_layers`` kept besides ports,
+pins, pin order, outline, placement and clock tree) passed every check
+it ran; it is not a release and was judged for nothing else.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed (base_layers: 0 changes)
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed (87 of 435 windows)
+   figures: cells_added 1, cells_removed 1, cells_resized 0, cells_moved 0,
+            nets_rerouted 2, router_violations 0, drc_violations 0
+   SIGNOFF PARTIAL coltsfoot_trial (not signed off): 4 passed
+
+The kit and the command kept every base layer through the change:
+``base_layers`` found the same cells in the same places, fill included.
+The figures count one cell added and one removed, which the report does
+not name; the component lists of the two DEFs are the same (name,
+master, status, place and orientation of all 169,004 components), so
+no cell was added or removed, and the count was not traced further. The
+trial joins no spare flip-flop to a clock, so its crossings and
+equivalence checks were not run.

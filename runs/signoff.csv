@@ -61,3 +61,24 @@ coltsfoot_eco,sweep_cycles_per_comb,62
 coltsfoot_eco,synth_cells,72225
 coltsfoot_eco,timed_endpoints,87561
 coltsfoot_eco,wire_length_um,495552
+coltsfoot_spares,bench_cycles_per_comb,28862
+coltsfoot_spares,bench_evict_coincidence_hits,3
+coltsfoot_spares,bench_lanes,15
+coltsfoot_spares,bench_passes_per_comb,2
+coltsfoot_spares,bench_w1c_coincidence_hits,3
+coltsfoot_spares,cell_area_um2,13717.3
+coltsfoot_spares,core_area_um2,40954.6
+coltsfoot_spares,die_area_um2,41887.8
+coltsfoot_spares,excepted_endpoints,312
+coltsfoot_spares,exceptions,28
+coltsfoot_spares,hold_slack_ns,0.010628
+coltsfoot_spares,max_delays_ns,21.3932
+coltsfoot_spares,pass_capacity,30
+coltsfoot_spares,pass_spare,15
+coltsfoot_spares,period_ns,0.651042
+coltsfoot_spares,power_mw,109.64
+coltsfoot_spares,setup_slack_ns,0.001537
+coltsfoot_spares,sweep_cycles_per_comb,62
+coltsfoot_spares,synth_cells,70286
+coltsfoot_spares,timed_endpoints,87561
+coltsfoot_spares,wire_length_um,481904

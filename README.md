@@ -8,6 +8,15 @@ AXI4-Stream. It is closed as one flat ASAP7 hard macro, `coltsfoot`, at
 1,474.56 MHz (678.168 ps at SS, 0.63 V, 100 C), and in a second grade at
 1,536 MHz (651.042 ps), with 15 correlation lanes and 16 SRAM macros.
 
+Release 1.3 (commit RELEASE_COMMIT) is release 1.2 with a pool of 2,020
+spare cells in 101 groups and the read-only REVISION register at 0x0020
+(0x0000_1300), made as an ECO on release 1.2's routed layout G3 so that
+later fixes can be made in metal only. Its release run R4 (`make
+spares-signoff SIGNOFF_ARGS=--release`, which runs `signoff run
+signoff/coltsfoot_spares.toml --release` and the own checks,
+`runs/release_1_3.rst`) ended RELEASE_VERDICT. Its section below gives the
+change and its figures against release 1.2.
+
 Release 1.2 (commit 100a274) is the 1,536 MHz grade of release 1.1:
 the same function and abstract, with `clk` at 651.042 ps, implemented
 from its own synthesis. Its release run R3 (`make g1536-signoff
@@ -70,6 +79,30 @@ The SRAM timing and power views are typical-only abstracts, so every
 figure that rests on them (paths into and out of the macros, power and IR
 drop) is an estimate. Flat timing across a hierarchy does not apply: the
 block is one flat level.
+
+## Release 1.3
+
+Release 1.3 adds a spare-cell pool and a REVISION register to release
+1.2 (specification, section 12; interface specification, section 3.7).
+REVISION reads 0x0000_1300: the base release 0x13 in bits [15:8] and the
+metal revision, driven by one tie-low cell a bit with an unused tie-high
+cell beside it, in bits [3:0]. A write is ignored without error; in
+releases 1.0 to 1.2 an access to 0x0020 completes with PSLVERR, which
+marks a part without the register. The register is an override in front
+of release 1.2's read-data and error capture registers, so no cell of G3
+is removed, and the equivalence checker proves the ECO netlist equal to
+the patched RTL. Each spare group holds flip-flops, NAND2, NOR2, AOI21,
+OAI21, AO22, XOR2, inverters, buffers and one tie-low cell, with every
+input tied low and every output open. The groups stand on tiles of at
+most 20 um and in each macro channel, packed into G3's fill with every
+start cell locked, and the new nets are routed with every other net held
+as special wiring, so that no start wire moves. `make spares-TARGET` runs
+the release's steps (`flow/spares.mk`); the layout is P9 (`runs/runs.rst`,
+section 26).
+
+RELEASE_TABLE
+
+![Layout P9, release 1.3, spare cells in red](runs/layout_1_3.png)
 
 ## Release 1.2
 
