@@ -22,7 +22,10 @@ if {[[$high findITerm H] getNet] ne "NULL"} {
 }
 
 # The field's loads go to the tie-high cell, and the tie-low output is
-# left open, as the tie-high output was.
+# left open, as the tie-high output was. Both tie cells are dont_touch,
+# which is lifted for the reconnection and set again.
+$low setDoNotTouch 0
+$high setDoNotTouch 0
 set loads {}
 foreach iterm [$field getITerms] {
   if {[$iterm isInputSignal]} {
@@ -43,6 +46,8 @@ if {[$field getWire] ne "NULL"} {
 }
 [$low findITerm L] disconnect
 odb::dbNet_destroy $field
+$low setDoNotTouch 1
+$high setDoNotTouch 1
 puts "trial: bit $bit moved to [$high getName], [llength $loads] loads"
 
 set handle [open $::env(PNR_DIR)/6_1_route_nets.txt w]
