@@ -624,8 +624,26 @@ A modem top that takes release 1.3 changes the following.
   The ports' arcs are release 1.2's within the figures below, since no
   port path changed.
 - Leakage and power: the 2,020 spare cells draw leakage only, and the
-  REVISION logic switches only on register reads. The figures are in the
-  table below.
+  REVISION logic switches only on register reads. The figures, from the
+  whole sign-off runs W9 and W10, are listed below.
+
+================================================ ============ ============ ===========
+figure                                           release 1.2  release 1.3  source
+================================================ ============ ============ ===========
+block power at TT, workload                      109.63 mW    109.64 mW    W9; W10
+of which leakage                                 2.27 mW      2.27 mW      W9; W10
+of which clock                                   5.20 mW      5.20 mW      W9; W10
+block's drop, bumps to cells, VDD                1.61%        1.61%        W9; W10
+block's drop, bumps to cells, VSS                1.64%        1.64%        W9; W10
+setup slack, ``func``, SS                        +13.3 ps     +1.5 ps      W9; W10
+hold slack, FF                                   +10.6 ps     +10.6 ps     W9; W10
+================================================ ============ ============ ===========
+
+  Leakage stays at 2.27 mW at TT to the figures' precision (W10:
+  2.268 mW); the spares are small LVT cells whose outputs never switch.
+  The insertion
+  delays of section 12 are unchanged (``make spares-checks``: 286.7 to
+  313.3 ps at the registers at SS, mean 299.3 ps).
 - Metal-only changes: a later metal-only release keeps every base layer
   of release 1.3, so its abstract, pins and placement stay as they are;
   its Liberty and netlist are renewed with it, and its REVISION METAL

@@ -687,9 +687,10 @@ Release 1.3 prepares the 1,536 MHz grade for changes in metal only, so
 that a fix found after tape-out can reuse the base masks. It is release
 1.2 with two additions: a pool of spare cells over the standard-cell area
 and the read-only REVISION register of the interface specification
-(section 3.7), whose metal field is driven by tie cells. Ports, function
-otherwise, clocks, modes, limits and period are release 1.2's, and the
-abstract stays release 1.0's file.
+(section 3.7), whose metal field is driven by tie cells. In releases 1.0
+to 1.2 an access to 0x0020 completes with PSLVERR, which marks a part
+without the register. Ports, function otherwise, clocks, modes, limits
+and period are release 1.2's, and the abstract stays release 1.0's file.
 
 12.1 Method
 -----------

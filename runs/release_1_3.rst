@@ -1,0 +1,77 @@
+..
+   ----------------------------------------------------------------------
+   release_1_3.rst  Release run of Coltsfoot-CLI 1.3, spares and REVISION
+   ----------------------------------------------------------------------
+
+==================================
+Release 1.3 run R4 (P9)
+==================================
+
+Release 1.3 is release 1.2 with a pool of 2,020 spare cells and the
+REVISION register, made as an ECO on release 1.2's routed layout G3
+(layout P9, ``runs/runs.rst``, section 26; specification, section 12).
+Release 1.3 is commit 95ca052.
+
+The runs that decided the release are listed below.
+
+===== ========= ================================================================ ====================================
+run   commit    command                                                          result
+===== ========= ================================================================ ====================================
+W10   d9c411a   ``make spares-signoff SIGNOFF_ARGS="--record -j 6"`` on a clean   SIGNOFF FAIL, 29 passed, ``frozen``
+                clone beside the lock (4,705 s)                                  failed on two ``except`` names that
+                                                                                 matched no change; 21 figures written
+                                                                                 to ``runs/signoff.csv``
+T1    228f2ce   ``make spares-trial`` in the work tree                           ``frozen`` (``base_layers`` kept),
+                                                                                 ``routing``, ``drc``, ``lvs`` passed
+CI    dc2dbff   ``bash .ci/run`` on a clean clone, empty HOME, W10 beside it     exit 0, 12 steps passed, 1,507 s
+R4    95ca052   ``make spares-signoff SIGNOFF_ARGS="--release -j 6"`` on a        R4_RESULT
+                clean clone beside the lock
+===== ========= ================================================================ ====================================
+
+Between d9c411a and 95ca052 the layout's scripts did not change: the
+``[frozen]`` table lost the two ``except`` names, the CI target and the
+flow gate gained release 1.3's steps, and records and documents were
+added. R4 rebuilt P9 byte for byte.
+
+1. Verdicts of R4
+=================
+
+R4_VERDICTS
+
+2. Figures against release 1.2
+==============================
+
+The figures below are W10's (P9) against release 1.2's G3 (W9 and R3).
+
+=================================== ================ ================
+figure                              release 1.2, G3  release 1.3, P9
+=================================== ================ ================
+setup, ``func``, SS                 +13.3 ps         +1.5 ps
+setup, ``func``, TT and FF          +119.7, +162.9   +120.3, +162.8
+hold, ``func``, SS and FF           +28.6, +10.6 ps  +28.6, +10.6 ps
+setup, ``shift``, SS                +4.27 ns         +4.27 ns
+accumulator loops, worst            +33.0 ps         +33.0 ps
+window-maximum loops, worst         +46.1 ps         +46.5 ps
+power at TT, workload               109.63 mW        109.64 mW
+leakage at TT                       2.27 mW          2.27 mW
+IR drop, VDD and VSS                1.61%, 1.64%     1.61%, 1.64%
+placed cells                        83,360           85,403
+cell area                           13,489 um2       13,717 um2
+utilization after routing           67.3%            68.0%
+SLVT share, routed                  13.3%            12.9%
+cells added, removed, moved         --               2,039, 0, 0
+nets rerouted                       --               148
+=================================== ================ ================
+
+The worst setup paths of P9 at SS are the REVISION field gates on
+response bits 0 and 2 (+1.5 and +4.7 ps) and the address of
+``profile_store.macro[3]`` (+5.7 ps). The layout holds 2,043 new cells:
+2,020 spares, 15 REVISION gates and 8 tie cells. Sign-off counts 2,039,
+four fewer, as many as the tie-high cells, which connect to nothing;
+that was not confirmed. A comparison of the DEFs gives the 148 rerouted
+nets: 120 new nets (the REVISION logic's and the 101 tie nets), 25 start
+nets whose pins changed, and 3 start nets that the repair pass after the
+splice moved (``clknet_4_0__f_clk``, ``net1589``, ``net4408``). One of
+those is a clock net, so the held routing kept every clock trunk but
+that one; ``frozen`` ``clock_tree`` compares cells, places and sinks and
+passes.

@@ -8,7 +8,7 @@ AXI4-Stream. It is closed as one flat ASAP7 hard macro, `coltsfoot`, at
 1,474.56 MHz (678.168 ps at SS, 0.63 V, 100 C), and in a second grade at
 1,536 MHz (651.042 ps), with 15 correlation lanes and 16 SRAM macros.
 
-Release 1.3 (commit RELEASE_COMMIT) is release 1.2 with a pool of 2,020
+Release 1.3 (commit 95ca052) is release 1.2 with a pool of 2,020
 spare cells in 101 groups and the read-only REVISION register at 0x0020
 (0x0000_1300), made as an ECO on release 1.2's routed layout G3 so that
 later fixes can be made in metal only. Its release run R4 (`make
@@ -100,7 +100,45 @@ as special wiring, so that no start wire moves. `make spares-TARGET` runs
 the release's steps (`flow/spares.mk`); the layout is P9 (`runs/runs.rst`,
 section 26).
 
-RELEASE_TABLE
+| item | value |
+|---|---|
+| release | 1.3 |
+| commit | 95ca052 |
+| layout | P9, the ECO stage on G3, rebuilt from committed files on a clean clone (W10, R4) |
+| verdict | RELEASE_VERDICT_ROW |
+| frozen | ports, pins, pin order, outline, placement and clock tree kept; 2,039 cells added (bound 2,080), 0 removed, 0 moved, 148 nets rerouted (bound 221); bounds from `make spares-bounds` (W10) |
+| coverage and mutants | lines 99.8%, branches 99.6%; mutants 93.3% (control 90%), survivors 3, 4, 91 and 102 (W10) |
+| DRC, LVS, gate-level simulation | 0 violations beyond the stock classes, LVS 7 of 7, gate-level 22 of 22 at 651.042 ps (W10) |
+| metal-only trial T1 | METAL bit 0 moved to its tie-high cell in wiring alone: `frozen` with `base_layers` kept (0 changes), `routing`, `drc`, `lvs` passed (`make spares-trial`) |
+| pool | 101 groups (85 on tiles, 10 in macro channels, 6 where packing left a row site beyond 19 um), 2,020 spare cells, every standard cell within 18.90 um of a group (`make spare-pool-check`) |
+
+| target | specification | release 1.3 (P9) | release 1.2 (G3) | run |
+|---|---|---|---|---|
+| core clock, SS, 5% OCV, 20 ps | 651.042 ps, setup slack >= 0 in func | +1.5 ps at SS (REVISION field gate on response bit 0); +120.3 ps at TT, +162.8 ps at FF | +13.3 ps | W10 (sign-off) |
+| hold at SS and FF, both modes | >= 0 | +28.6 ps at SS, +10.6 ps at FF (func and shift) | the same | W10 (sign-off) |
+| scan shift at 100 MHz | setup and hold >= 0, scan-enable tree timed | setup +4.27 ns at SS, scan-enable tree timed | +4.27 ns | W10; `make spares-checks` |
+| SLVT share | at most 25% of cells | 12.9% routed (11,059 cells) | 13.3% | P9, `scripts/count_cells.py` |
+| outline | fixed | 289.44 x 144.72 um, the locked goal | the same | W10 goals |
+| utilization after routing | reported | 68.0% | 67.3% | P9 stage log |
+| scan | 16 chains as in release 1.2, all shifting | 16 chains of 1,043 to 1,044, all shift; no spare on a chain | the same | P9, `make spares-checks` |
+| clock gating | as release 1.2 | the same 790 gates; 98.7% of flip-flops gated, since the 202 spare flip-flops have their clocks tied | 99.9% | P9, `scripts/count_cells.py` |
+| static IR drop | at most 3% per rail | 1.61% VDD, 1.64% VSS (11.5 mV) | 1.61%, 1.64% | W10 (sign-off) |
+| power at TT, workload | reported | 109.64 mW, leakage 2.268 mW | 109.63 mW, 2.27 mW | W10; W9 |
+| routing layers | signals M1 to M7 | M1 pins, wires M2 to M7 | the same | W10 |
+| cycles per comb offset | locked: 118,800 a symbol | 28,862 at 2 passes, as release 1.2 | the same | W10 bench `workload` |
+| accumulator and window-maximum loops | setup > 0 at SS, no exception | +33.0 ps, +46.5 ps, no exception | +33.0, +46.1 ps | P9, `make spares-checks` |
+| port groups at SS | shares of section 11.1 | tone inputs +29.9, `tone_tready` +88.8, `report_tready` +51.1, report outputs +54.8 ps | the same | P9, port report |
+| REVISION | 0x0000_1300, writes ignored, PSLVERR at 0x0024 | bench run `revision` passes; ECO netlist equal to the patched RTL | PSLVERR at 0x0020 | W10 bench, `make ci-spares` |
+| placed cells | reported | 85,403 | 83,360 | P9 |
+| synthesized cells | the machine's fit, 110,000 | 70,302 (sign-off's `synth_cells` 70,286, its `size` count 69,992) | 71,803 | S9, W10 |
+
+The views of release 1.3 are built by `make spares-views` from its own
+database (SS and FF Liberty, netlist, SPEF, GDS, SDC of both modes, in
+`build/spares/pnr/views/`); the Liberty is committed in
+`views/release_1_3/`, and the LEF is `views/coltsfoot.lef`.
+[doc/integration.rst](doc/integration.rst), section 13, says what the
+modem top changes to take release 1.3: the register, the Liberty and the
+leakage, with the same LEF.
 
 ![Layout P9, release 1.3, spare cells in red](runs/layout_1_3.png)
 
@@ -148,7 +186,7 @@ gave `scan_en`'s paths into `pclk` one `clk` period (runs G1 to G3,
 | tone inputs to first register | 321 ps inside | +29.9 ps slack, 245.9 ps inside | +81.1 ps | G3, `make g1536-port-report` |
 | `report_tready` | 254 ps inside | +51.1 ps slack, 96.6 ps inside | +21.5 ps | G3, `make g1536-port-report` |
 | report outputs from last register | 204 ps inside | +54.8 ps slack, 97.2 ps inside | +44.8 ps | G3, `make g1536-port-report` |
-| synthesized cells | the machine's fit, 110,000 | 71,803 (sign-off counts 71,507 logic cells) | 72,241 | S8, W9 |
+| synthesized cells | the machine's fit, 110,000 | 71,803 (sign-off's `synth_cells` figure, 71,787, leaves out the 16 SRAM macros; its `size` check counts 71,507, which also leaves out the netlist's 278 buffers and 2 tie cells) | 72,241 | S8, W9 |
 | placed cells | about 80,000 | 83,360 | 83,522 | G3 |
 
 The figures at release 1.1 come from R2 and E1 (`runs/runs.rst`, sections
@@ -218,6 +256,46 @@ what the modem top must provide and what it gets.
 
 ## Open items and weaknesses
 
+- Release 1.3's setup margin at SS is +1.5 ps (W10). Its worst paths are
+  the REVISION field gates on response bits 0 and 2, which add a gate to
+  bits that reach their capture registers late over 25 um and more of
+  wire; release 1.2's worst path, in lane 14, stays at +13.3 ps. The
+  stage's own timing reads -7.0 ps on the spliced layout, so CI's slack
+  gate for release 1.3 is sign-off's slack check, not the stage figure.
+- The pool is 2,020 cells in 101 groups, 2.4% of the placed cells,
+  against the plan's estimate of about 1,500 and under 2%: packing under
+  free M2 moves groups off their tiles, and 6 groups were added where
+  that left row sites beyond 19 um. The spares raise row utilization from
+  67.3% to 68.0%.
+- The new nets of release 1.3 are routed by the open router around the
+  held wiring, since the design's router stops there
+  (`tools/README.rst`). The design's router then clears the spacings on
+  which the two differ, and that pass moved 3 start nets, one of them
+  the clock net `clknet_4_0__f_clk` (found by comparing the DEFs); the
+  frozen `clock_tree` item, which compares cells, places and sinks,
+  passes. Sign-off counts 148 nets rerouted, within the bound of 221.
+- The pool check was seen to fail on a copy of the layout with group 37
+  deleted by a one-off edit of the DEF, not by a committed script.
+- The metal-only trial joins no spare flip-flop, so the clock-leaf rule
+  of the specification, section 12.2, is documented but not exercised.
+  Its `frozen` figures count one cell added and one removed although the
+  component lists are the same; the cause was not traced.
+- Release 1.3's bench moves the apb run's unmapped probe from 0x0020 to
+  0x0028, since 0x0020 is now mapped. Its `finish_run` also raises
+  `$error` on a failing run, which the earlier releases' bench does not
+  (sign-off reads their `BENCH PASS` line).
+- The clock-gated share of flip-flops falls from 99.9% to 98.7%, because
+  the 202 spare flip-flops have their clock pins tied; the gates are
+  release 1.2's.
+- Mutant survivor 102 (W10) stands where release 1.2's list had 103, in
+  `lane.sv`; whether the draw renumbered the same mutant was not checked.
+- No single `make signoff` of all four configurations ran at one commit.
+  Release 1.3 was signed off by W10 (record) and R4 (release) on clean
+  clones; releases 1.0 to 1.2 were not signed off again after release
+  1.3's changes to shared scripts (the stamp macro, the flow gate's new
+  option, the abstract's pin order). Release 1.2's G3 and its Liberty and
+  LEF were rebuilt equal to the committed views on this machine.
+
 - Mutant survivors 3, 4, 91 and 103 change nothing at the ports.
   Survivors 4 and 91 hold a clock gate open and fail the clock-gate
   activity check (`make gate-activity`), which sign-off does not run.
@@ -263,7 +341,7 @@ what the modem top must provide and what it gets.
 - The SRAM power figures at 1,536 MHz are the requirements' per-read
   estimates scaled with the clock, and stay estimates.
 - signoff/pending is empty: no locked limit of either grade was found to
-  misstate the requirements, and no check of release 1.2 missed.
+  misstate the requirements, and no check of release 1.2 or 1.3 missed.
 
 ## Building and testing
 
@@ -290,8 +368,14 @@ the grade's synthesis and flow at full size through detailed routing and
 the ECO stage, its floorplan and scan check, router and slack gate,
 `signoff run --early` on its placed database, its `lock`, `design` and
 `bench` checks, and equivalence of its routed netlist with the patched
-RTL. On a clean clone with an empty HOME it took 1,564 s (26 min) with a
-whole sign-off run beside it.
+RTL, and then release 1.3: the ECO stage on the grade's routed layout
+with its router gate, the `lock`, `design`, `bench` and `slack` checks
+of `signoff/coltsfoot_spares.toml`, the pool check, and equivalence of
+the ECO netlist with its patched RTL. Releases 1.0 and 1.1 run in one
+half of `make -j 2`, releases 1.2 and 1.3 in the other, and the last
+line counts the steps that ran. On a clean clone of dc2dbff with an empty HOME it
+ended "12 steps passed" in 1,507 s (25 min) with release 1.3's whole
+sign-off run W10 beside it.
 
 Other targets:
 
@@ -301,7 +385,10 @@ Other targets:
 | `make place`, `make cts`, `make route`, `make finish`, `make eco` | one database a stage in `build/pnr/` |
 | `make gds`, `make picture` | GDS and layout picture |
 | `make views`, `make views-commit` | hand-off views in `build/pnr/views/`, and the committed LEF and Liberty renewed from them |
-| `make signoff` | GDS and views, a whole `signoff run signoff/coltsfoot.toml` (options in `SIGNOFF_ARGS`), the project's own checks, then the same for release 1.1 (`make eco-signoff`) and release 1.2 (`make g1536-signoff`) |
+| `make signoff` | GDS and views, a whole `signoff run signoff/coltsfoot.toml` (options in `SIGNOFF_ARGS`), the project's own checks, then the same for release 1.1 (`make eco-signoff`), release 1.2 (`make g1536-signoff`) and release 1.3 (`make spares-signoff`) |
+| `make spares-source`, `make spares-synth`, `make spares-stage`, `make spares-bounds` | release 1.3's patched copy and its synthesis, the ECO on release 1.2's routed layout in `build/spares/pnr/`, and the change bounds from the patch's gate count and the pool's plan |
+| `make spares-gds`, `make spares-views`, `make spares-views-commit`, `make spares-picture` | release 1.3's GDS, views, committed Liberty and layout picture |
+| `make spares-checks`, `make spare-pool-check`, `make ci-spares`, `make spares-trial` | the own checks and the pool check on release 1.3's layout, its CI steps, and the metal-only trial in `build/trial/` |
 | `make g1536-TARGET` | any target on the 1,536 MHz grade (release 1.2) in `build/g1536/`: `g1536-synth`, `g1536-eco`, `g1536-gds`, `g1536-views`, `g1536-views-commit`, `g1536-own-checks`, `g1536-signoff`, `g1536-ci-grade` |
 | `make port-report` | worst setup slack of each `clk` port group at SS, with the delay inside the block |
 | `make eco-source`, `make eco-synth`, `make eco-bounds` | release 1.1's patched copy, its synthesis, and the ECO's change bounds from the patch's gate count |
@@ -319,15 +406,15 @@ checkout with the installed tools.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
-| `eco/` | release 1.1's RTL, model and testbench patches and the patched copy's design description (the grade's is `design_1536.json` at the top) |
+| `eco/` | release 1.1's RTL, model and testbench patches and the patched copy's design description (the grade's is `design_1536.json` at the top), and release 1.3's REVISION patches (its design description is `design_spares.json`) |
 | `sim/` | overwrite models of the two SRAM macros, used by every simulation |
 | `tb/` | self-checking testbench, the clock-gate activity and four-state checks, and the test plan |
 | `model/` | bit-exact reference model and case generator |
 | `tests/cases/` | generated cases and inputs of the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`), and the layout's own (`flow.sdc`); the 1,536 MHz grade's `func_1536.sdc` and `flow_1536.sdc` |
-| `flow/` | layout scripts by stage, their settings (the grade's in `config_1536.mk`), the view rules, the ECO and grade make includes |
-| `scripts/` | floorplan check, flow gate, cell count, clock, scan-enable, loop and port reports, scan shift simulation, bump feed points, LEF outline and check, pin table, picture and GDS merge |
-| `views/` | generated LEF and Liberty views of release 1.0, and the Liberty of releases 1.1 and 1.2 in `views/release_1_1/` and `views/release_1_2/` |
+| `flow/` | layout scripts by stage, their settings (the grade's in `config_1536.mk`), the view rules, the ECO, grade and release 1.3 make includes, and release 1.3's ECO, held-wiring and trial scripts |
+| `scripts/` | floorplan check, flow gate, cell count, clock, scan-enable, loop and port reports, scan shift simulation, bump feed points, LEF outline and check, pin table, picture and GDS merge, ECO bounds, DEF splice and the spare pool check |
+| `views/` | generated LEF and Liberty views of release 1.0, and the Liberty of releases 1.1 to 1.3 in `views/release_1_1/`, `views/release_1_2/` and `views/release_1_3/` |
 | `tools/` | command lines of the design tools and the synthesis script |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, review table, integration notes |
