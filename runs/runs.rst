@@ -717,6 +717,15 @@ group 37's 20 cells and its tie net deleted it failed with 92 faults:
 the planned group without cells, and 91 cells 20.0 to 21.8 um from every
 group.
 
+The project's own checks on P9 (``make spares-checks``) all passed:
+floorplan (16 chains of 1,043 to 1,044 flip-flops, no spare on a chain),
+cells (12.9% SLVT, 98.7% of flip-flops gated, the 202 spare flip-flops
+having their clocks tied), clocks (registers within 26.6 ps at SS and
+18.5 ps at FF, the same insertion as G3), scan-enable tree, loops
+(+33.0 ps and +46.5 ps, no exception), ports (as G3), scan shift of all
+16 chains, four-state reset, clock-gate activity (44 gates), the runs
+from eight random start states, bump feed points, and the pool check.
+
 T1 is the metal-only trial (``make spares-trial``) on a copy of P9 in
 ``build/trial``: METAL bit 0 moved from its tie-low cell to the tie-high
 cell beside it, one net routed around the held wiring, 0 router

@@ -186,7 +186,7 @@ gave `scan_en`'s paths into `pclk` one `clk` period (runs G1 to G3,
 | tone inputs to first register | 321 ps inside | +29.9 ps slack, 245.9 ps inside | +81.1 ps | G3, `make g1536-port-report` |
 | `report_tready` | 254 ps inside | +51.1 ps slack, 96.6 ps inside | +21.5 ps | G3, `make g1536-port-report` |
 | report outputs from last register | 204 ps inside | +54.8 ps slack, 97.2 ps inside | +44.8 ps | G3, `make g1536-port-report` |
-| synthesized cells | the machine's fit, 110,000 | 71,803 (sign-off's `synth_cells` figure, 71,787, leaves out the 16 SRAM macros; its `size` check counts 71,507, which also leaves out the netlist's 278 buffers and 2 tie cells) | 72,241 | S8, W9 |
+| synthesized cells | the machine's fit, 110,000 | 71,803 (sign-off's `synth_cells` figure, 71,787, leaves out the 16 SRAM macros; its `size` check counts 71,507; the difference of 280 equals the netlist's 278 buffers and 2 tie cells, as 294 does for release 1.3's netlist) | 72,241 | S8, W9 |
 | placed cells | about 80,000 | 83,360 | 83,522 | G3 |
 
 The figures at release 1.1 come from R2 and E1 (`runs/runs.rst`, sections
@@ -293,8 +293,10 @@ what the modem top must provide and what it gets.
   Release 1.3 was signed off by W10 (record) and R4 (release) on clean
   clones; releases 1.0 to 1.2 were not signed off again after release
   1.3's changes to shared scripts (the stamp macro, the flow gate's new
-  option, the abstract's pin order). Release 1.2's G3 and its Liberty and
-  LEF were rebuilt equal to the committed views on this machine.
+  option, the abstract's pin order). Rebuilt in the work tree at 95ca052,
+  releases 1.0, 1.1 and 1.2 gave abstracts and Liberty files equal to the
+  committed views byte for byte (`make gds views eco-views`, `make
+  g1536-views`).
 
 - Mutant survivors 3, 4, 91 and 103 change nothing at the ports.
   Survivors 4 and 91 hold a clock gate open and fail the clock-gate
