@@ -627,17 +627,17 @@ A modem top that takes release 1.3 changes the following.
   REVISION logic switches only on register reads. The figures, from the
   whole sign-off runs W9 and W10, are listed below.
 
-================================================ ============ ============ ===========
-figure                                           release 1.2  release 1.3  source
-================================================ ============ ============ ===========
-block power at TT, workload                      109.63 mW    109.64 mW    W9; W10
-of which leakage                                 2.27 mW      2.27 mW      W9; W10
-of which clock                                   5.20 mW      5.20 mW      W9; W10
-block's drop, bumps to cells, VDD                1.61%        1.61%        W9; W10
-block's drop, bumps to cells, VSS                1.64%        1.64%        W9; W10
-setup slack, ``func``, SS                        +13.3 ps     +1.5 ps      W9; W10
-hold slack, FF                                   +10.6 ps     +10.6 ps     W9; W10
-================================================ ============ ============ ===========
+  ================================================ ============ ============ ===========
+  figure                                           release 1.2  release 1.3  source
+  ================================================ ============ ============ ===========
+  block power at TT, workload                      109.63 mW    109.64 mW    W9; W10
+  of which leakage                                 2.27 mW      2.27 mW      W9; W10
+  of which clock                                   5.20 mW      5.20 mW      W9; W10
+  block's drop, bumps to cells, VDD                1.61%        1.61%        W9; W10
+  block's drop, bumps to cells, VSS                1.64%        1.64%        W9; W10
+  setup slack, ``func``, SS                        +13.3 ps     +1.5 ps      W9; W10
+  hold slack, FF                                   +10.6 ps     +10.6 ps     W9; W10
+  ================================================ ============ ============ ===========
 
   Leakage stays at 2.27 mW at TT to the figures' precision (W10:
   2.268 mW); the spares are small LVT cells whose outputs never switch.

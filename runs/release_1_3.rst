@@ -17,16 +17,16 @@ The runs that decided the release are listed below.
 ===== ========= ================================================================ ====================================
 run   commit    command                                                          result
 ===== ========= ================================================================ ====================================
-W10   d9c411a   ``make spares-signoff SIGNOFF_ARGS="--record -j 6"`` on a clean   SIGNOFF FAIL, 29 passed, ``frozen``
+W10   d9c411a   ``make spares-signoff SIGNOFF_ARGS="--record -j 6"`` on a clean  SIGNOFF FAIL, 29 passed, ``frozen``
                 clone beside the lock (4,705 s)                                  failed on two ``except`` names that
                                                                                  matched no change; 21 figures written
                                                                                  to ``runs/signoff.csv``
 T1    228f2ce   ``make spares-trial`` in the work tree                           ``frozen`` (``base_layers`` kept),
                                                                                  ``routing``, ``drc``, ``lvs`` passed
 CI    dc2dbff   ``bash .ci/run`` on a clean clone, empty HOME, W10 beside it     exit 0, 12 steps passed, 1,507 s
-V13   95ca052   ``make gds views eco-views`` and ``make g1536-views`` in the      releases 1.0, 1.1 and 1.2: LEF and
+V13   95ca052   ``make gds views eco-views`` and ``make g1536-views`` in the     releases 1.0, 1.1 and 1.2: LEF and
                 work tree                                                        Liberty equal to the committed views
-R4    95ca052   ``make spares-signoff SIGNOFF_ARGS="--release -j 6"`` on a        R4_RESULT
+R4    95ca052   ``make spares-signoff SIGNOFF_ARGS="--release -j 6"`` on a       R4_RESULT
                 clean clone beside the lock
 ===== ========= ================================================================ ====================================
 

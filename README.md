@@ -287,6 +287,12 @@ what the modem top must provide and what it gets.
 - The clock-gated share of flip-flops falls from 99.9% to 98.7%, because
   the 202 spare flip-flops have their clock pins tied; the gates are
   release 1.2's.
+- The duplicates tool finds release 1.3's ECO script repeating about 40
+  lines of lookup procedures from release 1.1's (`flow/eco_evict.tcl`),
+  and the three DEF sessions (`flow/hold_wires.tcl`,
+  `flow/route_held.tcl`, `flow/spares_import.tcl`) repeating the library
+  reads of `flow/setup.tcl`; they were left so that release 1.1's and the
+  stages' scripts, and with them their stamps, stay as released.
 - Mutant survivor 102 (W10) stands where release 1.2's list had 103, in
   `lane.sv`; whether the draw renumbered the same mutant was not checked.
 - No single `make signoff` of all four configurations ran at one commit.
