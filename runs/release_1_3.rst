@@ -26,8 +26,8 @@ T1    228f2ce   ``make spares-trial`` in the work tree                          
 CI    dc2dbff   ``bash .ci/run`` on a clean clone, empty HOME, W10 beside it     exit 0, 12 steps passed, 1,507 s
 V13   95ca052   ``make gds views eco-views`` and ``make g1536-views`` in the     releases 1.0, 1.1 and 1.2: LEF and
                 work tree                                                        Liberty equal to the committed views
-R4    95ca052   ``make spares-signoff SIGNOFF_ARGS="--release -j 6"`` on a       R4_RESULT
-                clean clone beside the lock
+R4    95ca052   ``make spares-signoff SIGNOFF_ARGS="--release -j 6"`` on a       SIGNOFF PASS, 31 passed, nothing
+                clean clone beside the lock                                      open; own checks all pass (5,217 s)
 ===== ========= ================================================================ ====================================
 
 Between d9c411a and 95ca052 the layout's scripts did not change: the
@@ -38,7 +38,39 @@ added. R4 rebuilt P9 byte for byte.
 1. Verdicts of R4
 =================
 
-R4_VERDICTS
+R4 built G3 and P9 from committed files (its routed DEF equals the work
+tree's P9 byte for byte), ran ``signoff run signoff/coltsfoot_spares.toml
+--release`` in 65 minutes beside nothing else, and then the project's
+own checks on P9. It ended SIGNOFF PASS, with 31 checks passed, 3 not
+applicable and nothing open. ``frozen``, ``lock``, ``rebuilt`` and
+``record`` were judged: ``frozen`` found ports, pins, pin order,
+outline, placement and clock tree unchanged from G3 (cells added 2,039,
+removed 0, moved 0, nets rerouted 148, within the goals of 2,080, 0, 0
+and 221), ``rebuilt`` found the abstract equal to release 1.0's committed
+file and 0 entries of either Liberty file different from
+``views/release_1_3/``, and ``record`` passed all 23 of its items, its
+figures within 2% of W10. The verdict lines are given below, shortened.
+
+.. code-block:: text
+
+   PASS  lock        1 of 1     PASS  rebuilt     3 of 3     PASS  placement  4 of 4
+   PASS  size        2 of 2     PASS  structure   7 of 7     PASS  grid       7 of 7
+   PASS  design     14 of 14    PASS  frozen      7 of 7     PASS  crossings  8 of 8
+   PASS  lvs         7 of 7     PASS  parasitics  3 of 3     PASS  electrical 13 of 13
+   PASS  macros     11 of 11    PASS  slack      39 of 39    PASS  corners   11 of 11
+   PASS  equiv       6 of 6     PASS  constrained 19 of 19   PASS  clocks    16 of 16
+   PASS  exceptions  3 of 3     PASS  sdc        21 of 21    PASS  routing    6 of 6
+   PASS  bench      15 of 15    PASS  power       4 of 4     PASS  rtl        7 of 7
+   PASS  coverage    3 of 3     PASS  ir          2 of 2     PASS  drc        3 of 3
+   PASS  gatesim    22 of 22    PASS  mutants     2 of 2     PASS  goals     12 of 12
+   PASS  record     23 of 23
+   N/A   antenna, levels, faults
+   SIGNOFF PASS coltsfoot_spares: 31 passed; not applicable: antenna, levels, faults
+
+R4's figures equal W10's: setup +1.537 ps and hold +10.628 ps at the
+worst corners, shift setup +4.269 ns, power 109.64 mW, leakage 2.268 mW,
+IR drop 1.636%, 70,286 synthesized and 85,403 placed cells, lines 99.8%
+and branches 99.6% covered, mutants 93.3%.
 
 2. Figures against release 1.2
 ==============================

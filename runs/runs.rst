@@ -752,3 +752,23 @@ master, status, place and orientation of all 169,004 components), so
 no cell was added or removed, and the count was not traced further. The
 trial joins no spare flip-flop to a clock, so its crossings and
 equivalence checks were not run.
+
+27. Runs W10 and R4 of release 1.3
+==================================
+
+W10 ran ``make spares-signoff SIGNOFF_ARGS="--record -j 6"`` on a clean
+clone of commit d9c411a beside the lock and wrote the 21
+``coltsfoot_spares`` rows of ``runs/signoff.csv``. It passed 29 checks
+and failed ``frozen`` on its listed item alone: two ``except`` names, for
+the REVISION gates and tie cells, matched no change, since only the
+spare flip-flops change what the clock tree comparison sees. Commit
+f42442b took them out. Its own checks did not run, as the make stopped
+at the failure; ``make spares-checks`` in the work tree ran them on the
+same layout (section 26).
+
+R4 ran ``make spares-signoff SIGNOFF_ARGS="--release -j 6"`` on a clean
+clone of commit 95ca052 beside the lock. It rebuilt P9 byte for byte,
+ended SIGNOFF PASS with 31 checks passed (``frozen``, ``lock``,
+``rebuilt`` and ``record`` among them) and nothing open, and the own
+checks ran on P9 after it. Release 1.3 is that commit
+(``runs/release_1_3.rst``).

@@ -14,7 +14,9 @@ spare cells in 101 groups and the read-only REVISION register at 0x0020
 later fixes can be made in metal only. Its release run R4 (`make
 spares-signoff SIGNOFF_ARGS=--release`, which runs `signoff run
 signoff/coltsfoot_spares.toml --release` and the own checks,
-`runs/release_1_3.rst`) ended RELEASE_VERDICT. Its section below gives the
+`runs/release_1_3.rst`) ended **SIGNOFF PASS** with 31 checks passed,
+`frozen`, `lock`, `rebuilt` and `record` among them, and nothing open.
+Its section below gives the
 change and its figures against release 1.2.
 
 Release 1.2 (commit 100a274) is the 1,536 MHz grade of release 1.1:
@@ -104,8 +106,9 @@ section 26).
 |---|---|
 | release | 1.3 |
 | commit | 95ca052 |
-| layout | P9, the ECO stage on G3, rebuilt from committed files on a clean clone (W10, R4) |
-| verdict | RELEASE_VERDICT_ROW |
+| layout | P9, the ECO stage on G3, rebuilt from committed files on clean clones (byte for byte the same in W10's and R4's) |
+| own checks | all passed on R4's rebuilt P9 (`make spares-checks`) |
+| verdict | SIGNOFF PASS, 31 passed, 3 not applicable (antenna, levels, faults), nothing open; `frozen` 7 of 7, `rebuilt` 3 of 3 (LEF equal to release 1.0's, 0 Liberty entries differ from `views/release_1_3/`), `record` 23 of 23 within 2% of W10 (run R4) |
 | frozen | ports, pins, pin order, outline, placement and clock tree kept; 2,039 cells added (bound 2,080), 0 removed, 0 moved, 148 nets rerouted (bound 221); bounds from `make spares-bounds` (W10) |
 | coverage and mutants | lines 99.8%, branches 99.6%; mutants 93.3% (control 90%), survivors 3, 4, 91 and 102 (W10) |
 | DRC, LVS, gate-level simulation | 0 violations beyond the stock classes, LVS 7 of 7, gate-level 22 of 22 at 651.042 ps (W10) |
