@@ -16,7 +16,7 @@ SPARES_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 SPARES_SIGNOFF  := build/signoff/coltsfoot_spares
 
 .PHONY: spares-source spares-synth spares-stage spares-bounds spares-gds spares-checks spares-views \
-        spares-views-commit spares-picture spare-pool-check ci-spares spares-signoff spares-trial
+        spares-views-commit spares-picture spare-pool-check spare-pool-faults ci-spares spares-signoff spares-trial
 
 # ----------------------------------------------------------------------
 # Patched copy
@@ -179,9 +179,20 @@ spare-pool-check:
 	  || { tail -n 30 $(SPARES_PNR_DIR)/logs/spare_pool_check.log; exit 1; }
 	tail -n 1 $(SPARES_PNR_DIR)/logs/spare_pool_check.log
 
+# The pool check on broken copies of the layout (a group deleted, a spare
+# output joined to a signal net, a spare input untied, a spare flop on a
+# clock net): each copy must fail it, and the unchanged layout must pass.
+spare-pool-faults:
+	python3 scripts/spare_pool_faults.py --def $(SPARES_PNR_DIR)/6_final.def \
+	  --plan $(SPARES_PNR_DIR)/spare_plan.csv --out-dir $(SPARES_DIR)/pool_faults \
+	  > $(SPARES_PNR_DIR)/logs/spare_pool_faults.log 2>&1 \
+	  || { cat $(SPARES_PNR_DIR)/logs/spare_pool_faults.log; exit 1; }
+	cat $(SPARES_PNR_DIR)/logs/spare_pool_faults.log
+
 spares-checks: $(SPARES_PNR_DIR)/6_final.odb $(SPARES_SRC)/applied
 	$(SPARES_ON_LAYOUT) own-checks
 	$(call own_check,spares,$(MAKE) -s spare-pool-check)
+	$(call own_check,spare_faults,$(MAKE) -s spare-pool-faults)
 
 spares-views: $(SPARES_PNR_DIR)/6_final.odb $(SPARES_PNR_DIR)/6_final.gds
 	$(SPARES_ON_LAYOUT) views
@@ -211,6 +222,7 @@ ci-spares: $(SPARES_PNR_DIR)/6_final.odb $(SPARES_NETLIST)
 	  --drc $(SPARES_PNR_DIR)/6_final.drc.rpt --pending signoff/pending --name coltsfoot_spares --slack-by-signoff
 	signoff run signoff/coltsfoot_spares.toml --only lock,design,bench,slack -j 8 --out $(CI_SIGNOFF)/spares_function
 	$(MAKE) -s spare-pool-check
+	$(MAKE) -s spare-pool-faults
 	$(MAKE) equiv NETLIST=$(SPARES_NETLIST) RTL_FILES="$(SPARES_RTL)" EQUIV_NETLIST=$(SPARES_PNR_DIR)/6_final.v
 
 spares-signoff: $(SPARES_PNR_DIR)/6_final.gds $(SPARES_NETLIST) spares-views

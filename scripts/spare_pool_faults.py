@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+"""Show that the spare pool check fails on broken copies of a layout.
+
+Writes copies of a routed DEF with one fault each and runs
+scripts/spare_pool_check.py on every copy. A copy passes this script only
+if the check exits non-zero and prints a FAIL line of the expected
+category. The unchanged layout is run first as the control and must pass.
+
+Faults, each in a copy of its own:
+  delete_group  every cell and net of one group removed
+  connect       a spare output joined to a signal net
+  untie         a spare input taken off its group's tie net
+  clock         a spare flip-flop's clock pin moved onto a clock net
+
+Exit status 0 when the control passes and every fault is caught.
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "spare_pool_check.py")
+
+
+def read_sections(path):
+    """Split a DEF into head, COMPONENTS statements, middle, NETS statements, tail."""
+    parts = {"head": [], "components": [], "middle": [], "nets": [], "tail": []}
+    where = "head"
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            word = line.split(None, 1)[0] if line.strip() else ""
+            if where in ("head", "middle") and word in ("COMPONENTS", "NETS"):
+                parts[where].append(line)
+                where = word.lower()
+                continue
+            if where in ("components", "nets"):
+                if word == "END":
+                    if statement:
+                        raise SystemExit("spare_pool_faults: statement without ';' in %s" % path)
+                    parts["tail" if where == "nets" else "middle"].append(line)
+                    where = "tail" if where == "nets" else "middle"
+                    continue
+                statement.append(line)
+                if line.rstrip().endswith(";"):
+                    parts[where].append("".join(statement))
+                    statement = []
+                continue
+            parts[where].append(line)
+    if where != "tail":
+        raise SystemExit("spare_pool_faults: %s lacks a COMPONENTS or NETS section" % path)
+    return parts
+
+
+def statement_name(statement):
+    words = statement.split()
+    if len(words) < 2 or words[0] != "-":
+        raise SystemExit("spare_pool_faults: statement not understood: %s" % statement[:80])
+    return words[1]
+
+
+def write_copy(parts, path, components, nets):
+    def counted(lines, keyword, count):
+        out = []
+        for line in lines:
+            if line.split(None, 1)[0:1] == [keyword] and line.rstrip().endswith(";"):
+                line = re.sub(r"^(\s*%s\s+)\d+" % keyword, r"\g<1>%d" % count, line)
+            out.append(line)
+        return out
+
+    with open(path, "w") as handle:
+        handle.writelines(parts["head"][:-1])
+        handle.writelines(counted(parts["head"][-1:], "COMPONENTS", len(components)))
+        handle.writelines(components)
+        handle.writelines(parts["middle"][:-1])
+        handle.writelines(counted(parts["middle"][-1:], "NETS", len(nets)))
+        handle.writelines(nets)
+        handle.writelines(parts["tail"])
+
+
+def connection(instance, pin):
+    return "( %s %s )" % (instance, pin)
+
+
+def add_connection(statement, instance, pin):
+    name = statement_name(statement)
+    head = statement.index(name) + len(name)
+    return statement[:head] + " " + connection(instance, pin) + statement[head:]
+
+
+def remove_connection(statement, instance, pin):
+    token = connection(instance, pin)
+    if token not in statement:
+        raise SystemExit("spare_pool_faults: %s not found in net %s" % (token, statement_name(statement)))
+    return statement.replace(" " + token, "", 1).replace(token, "", 1)
+
+
+def faulty_copies(parts, group, cell, clock_prefix):
+    """Yield (fault, expected category, components, nets)."""
+    components, nets = parts["components"], parts["nets"]
+    names = [statement_name(s) for s in components]
+    prefix = "spare_%02d_" % group
+    if not any(n.startswith(prefix) for n in names):
+        raise SystemExit("spare_pool_faults: no cell of group %02d in the layout" % group)
+    tie_net = "spare_%02d_low" % group
+    tie_index = [i for i, s in enumerate(nets) if statement_name(s) == tie_net]
+    if len(tie_index) != 1:
+        raise SystemExit("spare_pool_faults: net %s found %d times" % (tie_net, len(tie_index)))
+    tie_index = tie_index[0]
+
+    kept = [s for s, n in zip(components, names) if not n.startswith(prefix)]
+    kept_nets = [s for s in nets if not statement_name(s).startswith(prefix)]
+    yield "delete_group", "group", kept, kept_nets
+
+    spare = prefix + cell
+    signal = None
+    for index, statement in enumerate(nets):
+        name = statement_name(statement)
+        if name.startswith("spare_") or name.startswith(clock_prefix) or "+ USE SIGNAL" not in statement:
+            continue
+        if name in ("VDD", "VSS"):
+            continue
+        signal = index
+        break
+    if signal is None:
+        raise SystemExit("spare_pool_faults: no signal net to join")
+    joined = list(nets)
+    joined[signal] = add_connection(nets[signal], spare, "Y")
+    yield "connect", "open", components, joined
+
+    untied = list(nets)
+    untied[tie_index] = remove_connection(nets[tie_index], spare, "A")
+    yield "untie", "tie", components, untied
+
+    clock = [i for i, s in enumerate(nets) if statement_name(s).startswith(clock_prefix)]
+    if not clock:
+        raise SystemExit("spare_pool_faults: no net named %s*" % clock_prefix)
+    flop = prefix + "dff_0"
+    clocked = list(nets)
+    clocked[tie_index] = remove_connection(nets[tie_index], flop, "CLK")
+    clocked[clock[0]] = add_connection(nets[clock[0]], flop, "CLK")
+    yield "clock", "clock", components, clocked
+
+
+def run_check(layout, plan, out_dir, extra):
+    command = [sys.executable, CHECK, "--def", layout, "--plan", plan, "--out-dir", out_dir] + extra
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return result.returncode, result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="layout", required=True, help="routed DEF with the spare pool")
+    parser.add_argument("--plan", required=True, help="group plan given to the check")
+    parser.add_argument("--out-dir", required=True, help="folder for the broken copies and logs")
+    parser.add_argument("--group", type=int, default=37, help="group to break (default 37)")
+    parser.add_argument("--cell", default="nand2_0", help="spare of that group to join or untie")
+    parser.add_argument("--clock-prefix", default="clknet_", help="name prefix of the clock nets")
+    parser.add_argument("--lef-dir", help="passed to the check")
+    arguments = parser.parse_args()
+
+    extra = ["--lef-dir", arguments.lef_dir] if arguments.lef_dir else []
+    os.makedirs(arguments.out_dir, exist_ok=True)
+    misses = 0
+
+    status, text = run_check(arguments.layout, arguments.plan, os.path.join(arguments.out_dir, "control"), extra)
+    with open(os.path.join(arguments.out_dir, "control.log"), "w") as handle:
+        handle.write(text)
+    if status != 0:
+        print("miss  control       the unchanged layout fails the check (exit %d)" % status)
+        misses += 1
+    else:
+        print("ok    control       the unchanged layout passes")
+
+    parts = read_sections(arguments.layout)
+    for fault, category, components, nets in faulty_copies(parts, arguments.group, arguments.cell,
+                                                          arguments.clock_prefix):
+        layout = os.path.join(arguments.out_dir, fault + ".def")
+        write_copy(parts, layout, components, nets)
+        status, text = run_check(layout, arguments.plan, os.path.join(arguments.out_dir, fault), extra)
+        with open(os.path.join(arguments.out_dir, fault + ".log"), "w") as handle:
+            handle.write(text)
+        lines = [l for l in text.splitlines() if l.startswith("FAIL") and l.split()[1:2] == [category]]
+        total = sum(1 for l in text.splitlines() if l.startswith("FAIL "))
+        os.remove(layout)
+        if status != 0 and lines:
+            print("ok    %-13s caught, %d FAIL lines, first %s: %s"
+                  % (fault, total, category, " ".join(lines[0].split()[2:])))
+        else:
+            print("miss  %-13s exit %d, no FAIL line of category %s" % (fault, status, category))
+            misses += 1
+
+    print("spare pool faults: %s, %d misses" % ("PASS" if misses == 0 else "FAIL", misses))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
