@@ -772,3 +772,42 @@ ended SIGNOFF PASS with 31 checks passed (``frozen``, ``lock``,
 ``rebuilt`` and ``record`` among them) and nothing open, and the own
 checks ran on P9 after it. Release 1.3 is that commit
 (``runs/release_1_3.rst``).
+
+28. Checks after release 1.3
+============================
+
+The pool check's failures are now shown by a committed script. ``make
+spare-pool-faults`` (``scripts/spare_pool_faults.py``) runs the check on
+P9's DEF as the control and then on four copies with one fault each, and
+passes only if each copy fails with a FAIL line of the expected category.
+In the work tree on P9, in 24 s:
+
+.. code-block:: text
+
+   ok    control       the unchanged layout passes
+   ok    delete_group  caught, 22 FAIL lines, first group: group 37 is planned and has no cells
+   ok    connect       caught, 1 FAIL lines, first open: spare_37_nand2_0 Y is connected to _000001_
+   ok    untie         caught, 1 FAIL lines, first tie: spare_37_nand2_0 A is not connected
+   ok    clock         caught, 1 FAIL lines, first clock: spare_37_dff_0 CLK is on net clknet_0__017343_ of clock pclk
+   spare pool faults: PASS, 0 misses
+
+The deleted-group copy fails with 92 faults, as the one-off copy of
+section 26 did. The script itself was seen to fail once: given
+``--clock-prefix _00000``, its clock fault put the flip-flop's clock pin
+on a signal net, the check reported that pin as a tie fault, not a clock
+fault, and the script ended "spare pool faults: FAIL, 1 misses".
+
+The trial's ``frozen`` figures of one cell added and one removed
+(section 26) were traced as far as the two netlists that sign-off wrote
+for the comparison. They differ only at METAL bit 0: the net
+``metal_field[0]`` from the tie-low cell is gone, and the tie-high cell
+beside it now drives ``metal_field_high[0]`` into the field gate. The
+tie-low cell is left open. The two tie cells are the only cells whose
+connections changed, and their names, masters and places are the same
+in both layouts, so the count follows the two cells' connections, not a
+cell added or removed.
+
+Mutant survivor 102 of release 1.3 (R4's ``mutants.csv``) is
+``lane.sv:190: lanes[9].correlator.capture_pass_end stuck at 1``, the
+mutant that release 1.0 and 1.2 list as survivor 103 (section 10): the
+draw gave it a new number.

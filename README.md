@@ -277,12 +277,20 @@ what the modem top must provide and what it gets.
   the clock net `clknet_4_0__f_clk` (found by comparing the DEFs); the
   frozen `clock_tree` item, which compares cells, places and sinks,
   passes. Sign-off counts 148 nets rerouted, within the bound of 221.
-- The pool check was seen to fail on a copy of the layout with group 37
-  deleted by a one-off edit of the DEF, not by a committed script.
+- The pool check's failures are shown on four broken copies of the
+  layout written by `scripts/spare_pool_faults.py` (`make
+  spare-pool-faults`, in CI): group 37 deleted, a spare output joined to a
+  signal net, a spare input untied, a spare flip-flop on a clock net. Each
+  copy fails with a FAIL line of its own category; a fault outside these
+  four kinds is not shown.
 - The metal-only trial joins no spare flip-flop, so the clock-leaf rule
   of the specification, section 12.2, is documented but not exercised.
   Its `frozen` figures count one cell added and one removed although the
-  component lists are the same; the cause was not traced.
+  component lists and places are the same. The netlists of the two
+  layouts differ only at bit 0's two tie cells, which swap which of them
+  drives a net (the tie-high cell now drives `metal_field_high[0]` into the
+  field gate, the tie-low cell is left open), so the count follows those
+  two cells' connections (`runs/runs.rst`, section 28).
 - Release 1.3's bench moves the apb run's unmapped probe from 0x0020 to
   0x0028, since 0x0020 is now mapped. Its `finish_run` also raises
   `$error` on a failing run, which the earlier releases' bench does not
@@ -296,8 +304,10 @@ what the modem top must provide and what it gets.
   `flow/route_held.tcl`, `flow/spares_import.tcl`) repeating the library
   reads of `flow/setup.tcl`; they were left so that release 1.1's and the
   stages' scripts, and with them their stamps, stay as released.
-- Mutant survivor 102 (W10) stands where release 1.2's list had 103, in
-  `lane.sv`; whether the draw renumbered the same mutant was not checked.
+- Mutant survivor 102 of release 1.3 (W10, R4) is release 1.2's survivor
+  103 renumbered: both hold `lanes[9].correlator.capture_pass_end` at 1
+  (`lane.sv`, line 190), as R4's mutants table and `runs/runs.rst`,
+  section 10, read.
 - No single `make signoff` of all four configurations ran at one commit.
   Release 1.3 was signed off by W10 (record) and R4 (release) on clean
   clones; releases 1.0 to 1.2 were not signed off again after release
