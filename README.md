@@ -391,12 +391,13 @@ the ECO stage, its floorplan and scan check, router and slack gate,
 `bench` checks, and equivalence of its routed netlist with the patched
 RTL, and then release 1.3: the ECO stage on the grade's routed layout
 with its router gate, the `lock`, `design`, `bench` and `slack` checks
-of `signoff/coltsfoot_spares.toml`, the pool check, and equivalence of
-the ECO netlist with its patched RTL. Releases 1.0 and 1.1 run in one
-half of `make -j 2`, releases 1.2 and 1.3 in the other, and the last
-line counts the steps that ran. On a clean clone of dc2dbff with an empty HOME it
-ended "12 steps passed" in 1,507 s (25 min) with release 1.3's whole
-sign-off run W10 beside it.
+of `signoff/coltsfoot_spares.toml`, the pool check and its four broken
+copies (`make spare-pool-faults`), and equivalence of the ECO netlist
+with its patched RTL. Releases 1.0 and 1.1 run in one half of `make -j
+2`, releases 1.2 and 1.3 in the other, and the last line counts the
+steps that ran. On a clean clone of f9f859a with an empty HOME it ended
+"12 steps passed" in 1,725 s (29 min) with the whole `make signoff` run
+S1 beside it.
 
 Other targets:
 
