@@ -277,8 +277,10 @@ interface specification is named.
      - One more group in each macro channel, found by query, and the pool
        check fails when any standard cell is farther than 20 um from
        every group.
-     - The pool check on the release 1.3 layout, and once on a copy with
-       one group deleted, where it failed (``runs/runs.rst``, section 26)
+     - The pool check on the release 1.3 layout, and on copies with one
+       group deleted, a spare joined, a spare untied and a spare
+       flip-flop on a clock net, each of which fails it (``make
+       spare-pool-faults``, in CI; ``runs/runs.rst``, sections 26 and 28)
    * - 23
      - A spare flip-flop in ``report_stream`` joined to its nearest leaf
        can land on ``pclk`` (an unsynchronized crossing) or behind a
