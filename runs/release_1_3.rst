@@ -28,6 +28,9 @@ V13   95ca052   ``make gds views eco-views`` and ``make g1536-views`` in the    
                 work tree                                                        Liberty equal to the committed views
 R4    95ca052   ``make spares-signoff SIGNOFF_ARGS="--release -j 6"`` on a       SIGNOFF PASS, 31 passed, nothing
                 clean clone beside the lock                                      open; own checks all pass (5,217 s)
+S1    95ca052   ``make signoff SIGNOFF_ARGS="-j 8"`` on a clean clone beside the SIGNOFF PASS for releases 1.0, 1.1,
+                lock: all four releases and their own checks (17,070 s)          1.2 and 1.3 (30, 31, 30, 31
+                                                                                 passed); own checks pass
 ===== ========= ================================================================ ====================================
 
 Between d9c411a and 95ca052 the layout's scripts did not change: the

@@ -811,3 +811,56 @@ Mutant survivor 102 of release 1.3 (R4's ``mutants.csv``) is
 ``lane.sv:190: lanes[9].correlator.capture_pass_end stuck at 1``, the
 mutant that release 1.0 and 1.2 list as survivor 103 (section 10): the
 draw gave it a new number.
+
+29. Run S1: ``make signoff`` of all four configurations
+=======================================================
+
+S1 ran ``make signoff SIGNOFF_ARGS="-j 8"`` once on a clean clone of the
+release 1.3 commit 95ca052 beside the lock, with nothing else in its
+tree; the make ended with exit 0 after 17,070 s (4.7 hours). In one
+make it built release 1.0 from synthesis, release 1.1's ECO
+on it, release 1.2's grade from its synthesis and release 1.3's ECO on
+the grade, and for each ran a whole ``signoff run`` and then the
+project's own checks on its layout. The CI emulation of section 28's
+commit ran beside it for its first 29 minutes. The routed DEFs of all
+four layouts equal the work tree's byte for byte (release 1.3's is R4's
+P9, MD5 b1a70c65e63a...).
+
+=============== ======================= ==================================== ========================
+configuration   verdict                 not applicable                       ``signoff run`` time
+=============== ======================= ==================================== ========================
+``coltsfoot``   SIGNOFF PASS, 30 passed frozen, antenna, levels, faults      3,167 s to its last check
+(release 1.0)
+``_eco``        SIGNOFF PASS, 31 passed antenna, levels, faults              3,140 s
+(release 1.1)
+``_1536``       SIGNOFF PASS, 30 passed frozen, antenna, levels, faults      3,297 s
+(release 1.2)
+``_spares``     SIGNOFF PASS, 31 passed antenna, levels, faults              3,104 s
+(release 1.3)
+=============== ======================= ==================================== ========================
+
+Without ``--release`` the ``lock``, ``rebuilt``, ``goals`` and ``record``
+checks still ran and passed in all four: lock 2/2, 1/1, 2/2, 1/1;
+rebuilt 3/3 each (LEF equal to release 1.0's, no Liberty entry different
+from the committed views of the release); record 22/22, 23/23, 23/23,
+23/23. ``frozen`` passed 7 of 7 in release 1.1 (30 cells added, 0
+removed, 0 moved, 78 nets rerouted) and in release 1.3 (2,039 added, 0
+removed, 0 moved, 148 rerouted). The figures lines give, in order of the
+releases: setup slack at SS +19.89, +19.89, +13.26 and +1.54 ps; hold
++10.75, +10.75, +10.63 and +10.63 ps; power at TT 105.61, 105.61,
+109.63 and 109.64 mW; synthesized cells 72,192, 72,225, 71,787 and
+70,286. Each equals its release's row in ``runs/signoff.csv``.
+
+The own checks of every layout ran after its sign-off and the make went
+on past each, which it does only when every check passes: floorplan,
+cells, clocks, scan-enable tree, loops, ports, scan shift, four-state
+reset, clock-gate activity, random starts, bumps, and for release 1.3
+the pool check. At 95ca052 ``spares-checks`` did not yet run the pool
+fault copies of section 28.
+
+.. code-block:: text
+
+   SIGNOFF PASS coltsfoot: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS coltsfoot_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS coltsfoot_1536: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS coltsfoot_spares: 31 passed; not applicable: antenna, levels, faults

@@ -108,6 +108,7 @@ section 26).
 | commit | 95ca052 |
 | layout | P9, the ECO stage on G3, rebuilt from committed files on clean clones (byte for byte the same in W10's and R4's) |
 | own checks | all passed on R4's rebuilt P9 (`make spares-checks`) |
+| all four releases at one commit | S1, `make signoff SIGNOFF_ARGS="-j 8"` on a clean clone of 95ca052: SIGNOFF PASS for releases 1.0 (30 passed), 1.1 (31), 1.2 (30) and 1.3 (31), own checks of all four layouts passed, make exit 0 in 17,070 s (4.7 hours; `runs/runs.rst`, section 29) |
 | verdict | SIGNOFF PASS, 31 passed, 3 not applicable (antenna, levels, faults), nothing open; `frozen` 7 of 7, `rebuilt` 3 of 3 (LEF equal to release 1.0's, 0 Liberty entries differ from `views/release_1_3/`), `record` 23 of 23 within 2% of W10 (run R4) |
 | frozen | ports, pins, pin order, outline, placement and clock tree kept; 2,039 cells added (bound 2,080), 0 removed, 0 moved, 148 nets rerouted (bound 221); bounds from `make spares-bounds` (W10) |
 | coverage and mutants | lines 99.8%, branches 99.6%; mutants 93.3% (control 90%), survivors 3, 4, 91 and 102 (W10) |
@@ -169,7 +170,7 @@ gave `scan_en`'s paths into `pclk` one `clk` period (runs G1 to G3,
 | coverage and mutants | lines 99.8%, branches 99.6%; mutants 93.3% (control 90%), survivors 3, 4, 91 and 103 as in releases 1.0 and 1.1 (R3) |
 | DRC, LVS, gate-level simulation | 0 violations beyond the stock classes, LVS 7 of 7, gate-level 20 of 20 at 651.042 ps (R3) |
 | own checks | all passed on R3's rebuilt G3 (`make g1536-own-checks`) |
-| releases 1.0 and 1.1 | W8, `make signoff` on a clean clone of 59276bd: SIGNOFF PASS 30 and 31 passed, own checks all pass; later rebuilds equal W8's byte for byte |
+| releases 1.0 and 1.1 | W8, `make signoff` on a clean clone of 59276bd: SIGNOFF PASS 30 and 31 passed, own checks all pass; later rebuilds equal W8's byte for byte; signed off again with their own checks in S1 at 95ca052 |
 
 | target | specification | release 1.2 (G3) | release 1.1 (E1) | run |
 |---|---|---|---|---|
@@ -308,14 +309,11 @@ what the modem top must provide and what it gets.
   103 renumbered: both hold `lanes[9].correlator.capture_pass_end` at 1
   (`lane.sv`, line 190), as R4's mutants table and `runs/runs.rst`,
   section 10, read.
-- No single `make signoff` of all four configurations ran at one commit.
-  Release 1.3 was signed off by W10 (record) and R4 (release) on clean
-  clones; releases 1.0 to 1.2 were not signed off again after release
-  1.3's changes to shared scripts (the stamp macro, the flow gate's new
-  option, the abstract's pin order). Rebuilt in the work tree at 95ca052,
-  releases 1.0, 1.1 and 1.2 gave abstracts and Liberty files equal to the
-  committed views byte for byte (`make gds views eco-views`, `make
-  g1536-views`).
+- `make signoff` of all four configurations ran once, as S1, on a clean
+  clone of the release 1.3 commit 95ca052 without `--release` (R4 was
+  release 1.3's `--release` run; releases 1.0 to 1.2 have their own
+  release runs at their commits). Its own checks of release 1.3 predate
+  the pool fault copies (`runs/runs.rst`, section 29).
 
 - Mutant survivors 3, 4, 91 and 103 change nothing at the ports.
   Survivors 4 and 91 hold a clock gate open and fail the clock-gate
@@ -340,14 +338,6 @@ what the modem top must provide and what it gets.
 - The ECO's gates take shared terms from the gates of bit 2 of the
   release netlist; the stage stops if those gates are not of the expected
   kind, so it serves release 1.0's database only.
-- No single `make signoff` rebuilt and signed off all three releases at
-  one commit. W8 ran it on commit 59276bd, before the grade, and passed
-  releases 1.0 and 1.1 with their own checks; R3 ran the grade's half
-  (`make g1536-signoff`) on commit 100a274. Between them the shared
-  constraints, synthesis script and pin script changed; the main tree's
-  rebuilds of release 1.0 (netlist, routed DEF and netlist) and of
-  release 1.1's ECO (synthesis, routed DEF) equal W8's byte for byte, but
-  their sign-off was not run again after the change.
 - Release 1.2's `record` rows come from two `--record --only` runs (W9),
   not from a whole run.
 - Release 1.2's setup margin at SS is +13.3 ps. Its worst path is a
