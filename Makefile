@@ -150,6 +150,7 @@ $(PICTURE): $(PNR_DIR)/6_final.odb scripts/layout_picture.py
 -include flow/eco.mk
 -include flow/grade.mk
 -include flow/spares.mk
+-include flow/metal1.mk
 
 # ----------------------------------------------------------------------
 # Checks and sign-off

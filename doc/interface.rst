@@ -122,12 +122,25 @@ bits      field     meaning
 62        RESET     1 on the beat that follows a ``rst_n`` reset
 61        FRAMING   1 when a framing error was counted since the
                     previous summary beat
-60:48     --        0
+60        EVICTED   from release 1.3.1: 1 when at least one hit of the
+                    occasion that the beat closes replaced a table
+                    entry (case 3 of section 2.8); 0 otherwise and on
+                    the reset beat. 0 in releases 1.0 to 1.3
+59:48     --        0
 47:32     OCCASION  occasion number, 1 for the first occasion after
                     ``rst_n``, wrapping at 16 bits; 0 on the reset beat
 31:16     HITS      hit beats of the occasion, dropped hits included
 15:0      DROPS     dropped hits of the occasion
 ========= ========= ===================================================
+
+EVICTED (release 1.3.1) is taken when the summary beat is written into
+the block's report buffer, not when the port hands it over. Several beats
+can wait in the buffer while ``report_tready`` is low, and the next
+occasion can search meanwhile: a replacement made then belongs to the next
+summary beat. An ``rst_n`` reset clears the flag, so the first summary
+after it counts only replacements made after the reset. The EVICT bit of
+IRQ_STATUS (section 3.6) is unchanged: it stays sticky over occasions
+until software clears it.
 
 2. Search
 =========
@@ -427,6 +440,9 @@ release 1.3 reads 0x0000_1300. A write is ignored and completes without
 PSLVERR, and a read completes without PSLVERR. The access is carried into
 ``clk`` and back as for any other ``clk`` register, with the same wait
 states, and follows the reset rules of section 3.1.
+
+Release 1.3.1 is metal revision 1 of base release 1.3: METAL reads 1,
+so REVISION reads 0x0000_1301.
 
 In releases 1.0 to 1.2, 0x0020 is not mapped, so an access to it
 completes with PSLVERR and a read returns 0. Software tells the releases

@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------
+# metal1.mk  Release 1.3.1, eviction flag in metal on release 1.3
+# ----------------------------------------------------------------------
+
+# Release 1.3.1 is metal revision 1 of base release 1.3: a metal-only
+# change on a copy of release 1.3's routed layout (build/spares/pnr). Its
+# patches in eco/ are applied to a copy of release 1.3's source.
+METAL1_DIR      := build/metal1
+METAL1_SRC      := $(METAL1_DIR)/src
+METAL1_PNR_DIR  := $(METAL1_DIR)/pnr
+METAL1_NETLIST  := $(METAL1_DIR)/synth/coltsfoot.v
+METAL1_PATCHES  := eco/metal1_rtl.patch $(wildcard eco/metal1_model.patch eco/metal1_tb.patch)
+METAL1_JSON     := design_metal1.json
+METAL1_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL1_JSON)"))["files"]))')
+
+.PHONY: metal1-source metal1-synth metal1-stage metal1-wires metal1-bounds metal1-gds metal1-checks metal1-views \
+        metal1-views-commit metal1-picture metal1-pool-check ci-metal1 metal1-signoff
+
+# ----------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------
+
+$(METAL1_SRC)/sources.md5: $(SPARES_SRC)/applied FORCE
+	$(call stamp,$(METAL1_PATCHES) $(SPARES_SRC)/sources.md5,)
+
+$(METAL1_SRC)/applied: $(METAL1_SRC)/sources.md5
+	rm -rf $(METAL1_SRC)/rtl $(METAL1_SRC)/model $(METAL1_SRC)/tb
+	mkdir -p $(METAL1_SRC)
+	cp -r $(SPARES_SRC)/rtl $(SPARES_SRC)/model $(SPARES_SRC)/tb $(METAL1_SRC)/
+	for patch in $(METAL1_PATCHES); do \
+	  patch -d $(METAL1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+metal1-source: $(METAL1_SRC)/applied
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched copy
+# ----------------------------------------------------------------------
+
+# The reference of the equivalence checks. The layout is the metal
+# stage's, never this netlist's.
+ifneq ($(NETLIST),$(METAL1_NETLIST))
+$(METAL1_NETLIST): $(METAL1_SRC)/applied tools/synth.tcl constraints/func.sdc constraints/func_1536.sdc $(METAL1_JSON)
+	$(MAKE) -s GRADE=1536 synth NETLIST=$(METAL1_NETLIST) DESIGN_JSON=$(METAL1_JSON)
+endif
+
+metal1-synth: $(METAL1_NETLIST)
+
+# ----------------------------------------------------------------------
+# Metal stage on release 1.3's routed database
+# ----------------------------------------------------------------------
+
+METAL1_START  := $(SPARES_PNR_DIR)/6_final
+METAL1_FOUND  := $(METAL1_PNR_DIR)/metal1_found.tcl
+METAL1_STAGE   = @start=$$(date +%s); \
+	$(2) $(PNR) $(1) > $(METAL1_PNR_DIR)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(METAL1_PNR_DIR)/logs/$(3).log; exit 1; }; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(METAL1_PNR_DIR)/logs/times.txt
+
+ifeq ($(GRADE),)
+ifneq ($(PNR_DIR),$(METAL1_PNR_DIR))
+
+$(METAL1_PNR_DIR)/start.md5: $(METAL1_START).odb FORCE
+	$(call stamp,$(METAL1_START).v $(METAL1_START).def scripts/metal1_find.py,VT_TAGS)
+
+# Cells and nets by query on release 1.3's netlist and DEF
+$(METAL1_FOUND): $(METAL1_PNR_DIR)/start.md5
+	@mkdir -p $(METAL1_PNR_DIR)/logs $(METAL1_PNR_DIR)/reports
+	python3 scripts/metal1_find.py --netlist $(METAL1_START).v --def $(METAL1_START).def \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --vts "$(VT_TAGS)" --out $@ > $(METAL1_PNR_DIR)/logs/metal1_find.log 2>&1 \
+	  || { cat $(METAL1_PNR_DIR)/logs/metal1_find.log; rm -f $@; exit 1; }
+	tail -n 1 $(METAL1_PNR_DIR)/logs/metal1_find.log
+
+$(METAL1_PNR_DIR)/6_1_patched.md5: $(METAL1_FOUND) FORCE
+	$(call stamp,flow/setup.tcl constraints/flow_1536.sdc constraints/func_1536.sdc constraints/func.sdc \
+	  flow/metal1_stage.tcl $(METAL1_FOUND) $(METAL1_START).odb,$(COMMON_VARS) $(ROUTE_VARS))
+
+$(METAL1_PNR_DIR)/6_1_patched.def: $(METAL1_PNR_DIR)/6_1_patched.md5
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk is missing"; exit 1; }
+	@echo "stage metal1"
+	@rm -f $(METAL1_PNR_DIR)/logs/times.txt
+	$(call METAL1_STAGE,flow/metal1_stage.tcl,PNR_DIR=$(METAL1_PNR_DIR) METAL1_START=$(METAL1_START) \
+	  METAL1_FOUND=$(METAL1_FOUND) SDC_FILE=constraints/flow_1536.sdc FUNC_SDC=constraints/func_1536.sdc,6_1_patched)
+
+# The new and changed nets are routed with every other net held, as in
+# release 1.3.
+$(METAL1_PNR_DIR)/6_2_held.def: $(METAL1_PNR_DIR)/6_1_patched.def flow/hold_wires.tcl
+	@echo "stage hold_wires"
+	$(call METAL1_STAGE,flow/hold_wires.tcl,PNR_DIR=$(METAL1_PNR_DIR) ROUTE_DEF=$(METAL1_PNR_DIR)/6_1_patched.def \
+	  ROUTE_NETS=$(METAL1_PNR_DIR)/6_1_route_nets.txt HOLD_OUT=$@,6_2_held)
+
+$(METAL1_PNR_DIR)/6_2_routed.def: $(METAL1_PNR_DIR)/6_2_held.def flow/route_held.tcl
+	@test -n "$(HELD_ROUTER)" || { echo "HELD_ROUTER is not set: tools/tools.mk is missing"; exit 1; }
+	@echo "stage route_held"
+	@start=$$(date +%s); \
+	PNR_DIR=$(METAL1_PNR_DIR) ROUTE_DEF=$< ROUTE_NETS=$(METAL1_PNR_DIR)/6_1_route_nets.txt ROUTE_OUT=$@ \
+	  $(HELD_ROUTER) flow/route_held.tcl > $(METAL1_PNR_DIR)/logs/6_2_routed.log 2>&1 \
+	  || { tail -n 30 $(METAL1_PNR_DIR)/logs/6_2_routed.log; exit 1; }; \
+	echo "6_2_routed $$(( $$(date +%s) - start )) s" >> $(METAL1_PNR_DIR)/logs/times.txt
+
+$(METAL1_PNR_DIR)/6_2_repaired.def: $(METAL1_PNR_DIR)/6_2_routed.def flow/repair_held.tcl
+	@echo "stage repair_held"
+	$(call METAL1_STAGE,flow/repair_held.tcl,PNR_DIR=$(METAL1_PNR_DIR) ROUTE_DEF=$< ROUTE_OUT=$@,6_2_repaired)
+
+$(METAL1_PNR_DIR)/6_3_spliced.odb: $(METAL1_PNR_DIR)/6_2_repaired.def scripts/def_splice.py flow/spares_import.tcl
+	python3 scripts/def_splice.py --patched $(METAL1_PNR_DIR)/6_1_patched.def --routed $< \
+	  --nets $(METAL1_PNR_DIR)/6_1_route_nets.txt --out $(METAL1_PNR_DIR)/6_3_spliced.def
+	$(call METAL1_STAGE,flow/spares_import.tcl,PNR_DIR=$(METAL1_PNR_DIR),6_3_spliced)
+
+$(METAL1_PNR_DIR)/6_final.odb: $(METAL1_PNR_DIR)/6_3_spliced.odb flow/metal1_finish.tcl flow/finish.tcl
+	@echo "stage metal1_finish"
+	$(call METAL1_STAGE,flow/metal1_finish.tcl,PNR_DIR=$(METAL1_PNR_DIR) SDC_FILE=constraints/flow_1536.sdc \
+	  FUNC_SDC=constraints/func_1536.sdc,6_final)
+
+metal1-stage: $(METAL1_PNR_DIR)/6_final.odb
+
+# Every start net keeps its wiring: only the nets of the change differ.
+metal1-wires: $(METAL1_PNR_DIR)/6_final.odb
+	python3 scripts/wire_diff.py --start $(METAL1_START).def --final $(METAL1_PNR_DIR)/6_final.def \
+	  --nets $(METAL1_PNR_DIR)/6_1_route_nets.txt > $(METAL1_PNR_DIR)/logs/wire_diff.log 2>&1 \
+	  || { cat $(METAL1_PNR_DIR)/logs/wire_diff.log; exit 1; }
+	tail -n 2 $(METAL1_PNR_DIR)/logs/wire_diff.log
+
+metal1-gds: $(METAL1_PNR_DIR)/6_final.gds
+
+$(METAL1_PNR_DIR)/6_final.gds: $(METAL1_PNR_DIR)/6_final.odb scripts/def_to_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/def_to_gds.py \
+	  -rd def_file=$(METAL1_PNR_DIR)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd vts="$(VT_TAGS)" > $(METAL1_PNR_DIR)/logs/6_final_gds.log 2>&1
+
+endif
+endif
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+
+# Release 1.3.1's cases come from its patched model, whose summary beats
+# carry EVICTED, and its testbench reads them. The cases in tests/cases
+# stay those of releases 1.0 to 1.3.
+METAL1_CASES    := tests/cases_1_3_1
+
+.PHONY: metal1-cases
+
+metal1-cases: $(METAL1_SRC)/applied
+	python3 $(METAL1_SRC)/model/test_model.py
+	python3 $(METAL1_SRC)/model/gen_cases.py --folder $(METAL1_CASES)
