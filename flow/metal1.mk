@@ -13,7 +13,7 @@ METAL1_PATCHES  := eco/metal1_rtl.patch $(wildcard eco/metal1_model.patch eco/me
 METAL1_JSON     := design_metal1.json
 METAL1_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL1_JSON)"))["files"]))')
 
-.PHONY: metal1-source metal1-synth metal1-stage metal1-wires metal1-bounds metal1-gds metal1-checks metal1-views \
+.PHONY: metal1-source metal1-synth metal1-stage metal1-wires metal1-timing metal1-bounds metal1-bounds metal1-gds metal1-checks metal1-views \
         metal1-views-commit metal1-picture metal1-pool-check ci-metal1 metal1-signoff
 
 # ----------------------------------------------------------------------
@@ -122,6 +122,14 @@ metal1-wires: $(METAL1_PNR_DIR)/6_final.odb
 	  || { cat $(METAL1_PNR_DIR)/logs/wire_diff.log; exit 1; }
 	tail -n 2 $(METAL1_PNR_DIR)/logs/wire_diff.log
 
+# The new paths in both modes, before the sign-off run
+metal1-timing: $(METAL1_PNR_DIR)/6_final.odb flow/metal1_timing.tcl
+	PNR_DIR=$(METAL1_PNR_DIR) METAL1_FOUND=$(METAL1_FOUND) SDC_FILE=constraints/flow_1536.sdc \
+	  FUNC_SDC=constraints/func_1536.sdc $(PNR) flow/metal1_timing.tcl > $(METAL1_PNR_DIR)/reports/metal1_timing_func.rpt 2>&1
+	PNR_DIR=$(METAL1_PNR_DIR) METAL1_FOUND=$(METAL1_FOUND) SDC_FILE=constraints/shift.sdc \
+	  $(PNR) flow/metal1_timing.tcl > $(METAL1_PNR_DIR)/reports/metal1_timing_shift.rpt 2>&1
+	grep -h "^figures\|^metal1 timing: constraints" $(METAL1_PNR_DIR)/reports/metal1_timing_*.rpt
+
 metal1-gds: $(METAL1_PNR_DIR)/6_final.gds
 
 $(METAL1_PNR_DIR)/6_final.gds: $(METAL1_PNR_DIR)/6_final.odb scripts/def_to_gds.py
@@ -131,6 +139,15 @@ $(METAL1_PNR_DIR)/6_final.gds: $(METAL1_PNR_DIR)/6_final.odb scripts/def_to_gds.
 
 endif
 endif
+
+# ----------------------------------------------------------------------
+# Change bounds
+# ----------------------------------------------------------------------
+
+# Every net whose set of pins the stage changes, removed pins included
+metal1-bounds: $(METAL1_PNR_DIR)/6_1_patched.def
+	python3 scripts/metal1_goals.py --start $(METAL1_START).def --patched $(METAL1_PNR_DIR)/6_1_patched.def \
+	  --out signoff/coltsfoot_metal1.goals.toml
 
 # ----------------------------------------------------------------------
 # Cases

@@ -472,8 +472,10 @@ def main():
     groups = spare_cells(design, None)
     log.append(f"pool       {sum(len(c) for g in groups.values() for c in g.values())} free spares in {len(groups)} groups")
 
-    driver_point = design.where(bit_driver[0])
-    join_group, join_distance = nearest_group(design, groups, driver_point, {"ao22": 1})
+    # The join sits among the loads of the write data, so that the old
+    # driver keeps the long wire and the weak AO22 drives short ones.
+    load_point = centroid([design.where(name) for name, _ in design.loads[bit_net]])
+    join_group, join_distance = nearest_group(design, groups, load_point, {"ao22": 1})
     join = groups[join_group]["ao22"].pop(0)
     join_point = design.where(join)
 
@@ -557,7 +559,7 @@ def main():
     log.append(f"candidates summary select {len(selects)}, !evict {len(no_evicts)}, occasion_done {len(dones)}, "
                f"reset {len(resets)}, scan_en {len(enables)}, leaves of the gate {len(leaf_nets)}")
     log.append(f"groups     flag cells from group {flag_group} ({flag_distance:.1f} um from the logic), "
-               f"join from group {join_group} ({join_distance:.1f} um from the driver)")
+               f"join from group {join_group} ({join_distance:.1f} um from the loads of the write data)")
     log.append(f"leaf       {leaf}: {len(leaf_nets[leaf])} sinks, {design.distance_to_net(flag_point, leaf):.1f} um")
     log.append(f"chain      {chain[0]} chosen: ends on {chain[2]} ({chain[3]}, gate {chain[4]}), {chain[5]:.1f} um")
     for key, value in found:
