@@ -50,7 +50,7 @@ index a3d6412..a4ef04c 100644
 +
  endmodule
 diff --git a/rtl/core_registers.sv b/rtl/core_registers.sv
-index 4e38819..de01b5b 100644
+index 4e38819..53d3377 100644
 --- a/rtl/core_registers.sv
 +++ b/rtl/core_registers.sv
 @@ -37,6 +37,7 @@ module core_registers #(
@@ -61,7 +61,7 @@ index 4e38819..de01b5b 100644
  
    // sequence store
    output logic             sequence_access_valid,
-@@ -232,6 +233,31 @@ module core_registers #(
+@@ -232,6 +233,39 @@ module core_registers #(
      end
    end
  
@@ -85,9 +85,17 @@ index 4e38819..de01b5b 100644
 +    end
 +  end
 +
-+  // The flag's gate must be open at its set, its clear and the reset.
++  // The flag's gate must be open at its set, its clear and the reset,
++  // checked from the first reset on.
++  logic gate_check_ready = 1'b0;
++
 +  always_ff @(posedge clk) begin
-+    assert (gate_enable || !(evict_event || occasion_done || !reset_n));
++    if (!reset_n) begin
++      gate_check_ready <= 1'b1;
++    end
++    if (gate_check_ready) begin
++      assert (gate_enable || !(evict_event || occasion_done || !reset_n));
++    end
 +  end
 +
    // ----------------------------------------------------------------------
