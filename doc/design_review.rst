@@ -305,6 +305,66 @@ interface specification is named.
      - The bench run ``+test=revision`` of release 1.3, which reads
        REVISION (0x0000_1300), writes it and reads it again, and reads
        0x0024 (PSLVERR)
+   * - 25
+     - Occasion N replaces nothing, its summary waits in the report
+       buffer while ``report_tready`` is low for more than a pass, and a
+       hit of occasion N+1 replaces an entry. With the bit joined at the
+       output register, or the flag cleared when the port takes the beat,
+       summary N leaves with EVICTED = 1 and N+1 with 0.
+     - high
+     - The flag is sampled and cleared when the summary beat is written
+       into the report buffer, as FRAMING is.
+     - The bench run ``+test=evicted`` of release 1.3.1 (its waiting-summary
+       scenario), which fails on a copy whose flag clears when the port
+       takes the beat (testbench plan, section 12.4)
+   * - 26
+     - A reserved bit that no beat drives has its 32 storage flip-flops
+       and output register removed by synthesis, so a field placed there
+       has no storage to join in metal, and equivalence with an RTL that
+       carries it fails.
+     - medium
+     - EVICTED goes on bit 60, which hit beats drive as ENTRY bit 2. The
+       metal stage finds that bit's write-data driver and its 32 storage
+       flip-flops in release 1.3's layout by query, joins with an AO22,
+       and stops if either is missing.
+     - The metal stage's query log (``make metal1-stage``); equivalence
+       of the metal netlist with the patched RTL is still to run
+   * - 27
+     - The chain end nearest the summary logic can be a ``pclk`` flip-flop
+       at the left edge. Appending a ``clk`` flip-flop without a lockup
+       latch drops a bit in shift at FF, and taking ``scan_out`` from QN
+       inverts the whole chain.
+     - medium
+     - Join the end of the nearest chain that ends on a ``clk`` flip-flop,
+       drive ``scan_out`` through the restoring inverter, and time shift
+       hold at FF on the new scan input.
+     - The stage's chain choice (chain 1, ending on a ``clk`` flip-flop),
+       its shift timing report; the scan shift simulation of the 16
+       chains and sign-off hold in ``shift`` are still to run
+   * - 28
+     - The flag clocked from the sweep's FRAMING leaf gets no edge when
+       the last hit of a pass is a replacement that the table completes
+       after the sweep's gate has closed, so the summary carries
+       EVICTED = 0.
+     - medium
+     - The flag's leaf comes from the register file's gate, whose enable
+       holds the replacement, ``occasion_done`` and the reset; the RTL
+       patch uses the same gate, and an RTL assertion checks it in every
+       bench run.
+     - The bench run ``+test=evicted`` (last hit of a pass with
+       ``report_tready`` low), the gate assertion, and the stage's proof
+       that the gate's enable in the layout is 1 at every set, clear and
+       reset
+   * - 29
+     - A bound on rerouted nets taken from the connections made leaves out
+       the tie nets that lose pins, the old ``scan_out`` net and METAL
+       bit 0's tie-low net, so a correct change fails ``frozen``.
+     - low
+     - The bound counts every net whose set of pins changes, connections
+       removed included.
+     - ``make metal1-bounds`` (17 nets, 5 of them with pins removed) and
+       the ``frozen`` figures of a partial sign-off run (17 nets
+       rerouted); the release run is still to come
 
 2. Method
 =========
@@ -323,4 +383,6 @@ requirements and the plan alone against the budgets and the limits that
 the faster clock creates. Rows 20 to 24 come from a fourth review, of the
 spare-cell and revision section, made from the requirements and the plan
 alone at the limits and mode changes that an ECO on a routed layout and a
-later metal-only change create.
+later metal-only change create. Rows 25 to 29 come from a fifth review, of
+the metal-only eviction flag, made the same way at the limits, stalls and
+clock boundaries that a metal-only change on a routed layout meets.

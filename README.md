@@ -8,6 +8,14 @@ AXI4-Stream. It is closed as one flat ASAP7 hard macro, `coltsfoot`, at
 1,474.56 MHz (678.168 ps at SS, 0.63 V, 100 C), and in a second grade at
 1,536 MHz (651.042 ps), with 15 correlation lanes and 16 SRAM macros.
 
+Release 1.3.1, metal revision 1 of base release 1.3, is in work and not
+released: it adds EVICTED in summary bit 60 and raises REVISION to
+0x0000_1301, made from release 1.3's spare cells and tie cells in metal
+only (`make metal1-stage`, `signoff/coltsfoot_metal1.toml`). Its RTL,
+model and testbench patches, its cases and its metal stage are in, and
+the stage keeps every start wire (runs/runs.rst, section 30); its whole
+sign-off run, views and record are still to come.
+
 Release 1.3 (commit 95ca052) is release 1.2 with a pool of 2,020
 spare cells in 101 groups and the read-only REVISION register at 0x0020
 (0x0000_1300), made as an ECO on release 1.2's routed layout G3 so that
@@ -259,6 +267,33 @@ them with a fresh build. [doc/integration.rst](doc/integration.rst) gives
 what the modem top must provide and what it gets.
 
 ## Open items and weaknesses
+
+- Release 1.3.1 is not signed off. Only partial sign-off runs (frozen,
+  routing, slack; design and bench) have run on it. Its whole and release
+  runs, the equivalence of its metal netlist in CI, its views in
+  `views/release_1_3_1`, its scan shift simulation at the new chain
+  length, its own checks and its CI steps are still to come, and `make
+  signoff` does not yet include it.
+- Release 1.3.1's `frozen` figures count one cell added and one removed
+  for the METAL bit 0 tie swap, as the trial's did (runs/runs.rst,
+  section 28), so its goals of 0 cells added and removed are expected to
+  fail in the `goals` check although no cell changes (`base_layers`
+  passes).
+- The stage's timer reads release 1.3.1 at -7.3 ps setup where sign-off
+  reads +1.56 ps, as release 1.3 read -7.0 against +1.5 ps. What the two
+  timers do differently has not been traced yet.
+- The flag of release 1.3.1 clears one cycle after the summary that
+  samples it is written (at `occasion_done`, which the register file's
+  gate holds). This equals a clear at the write only because no
+  replacement can fall in those two cycles: an RTL assertion checks that
+  in every bench run, but the bench cannot aim a replacement at those
+  cycles from the ports (testbench plan, section 12.5).
+- The flag's chain (chain 1) ends under another clock gate than the
+  flag's, since no chain under the register file's gate ends within
+  40 um; shift hold at FF on the new scan input reads +31.3 ps at the
+  stage's timer.
+- With twelve runs, release 1.3.1's bench took 36.2 s against the 40 s
+  limit, and 37.1 s in one earlier pass on a loaded machine.
 
 - Release 1.3's setup margin at SS is +1.5 ps (W10). Its worst paths are
   the REVISION field gates on response bits 0 and 2, which add a gate to
