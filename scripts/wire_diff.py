@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# wire_diff.py  Start nets whose wiring a metal change moved
+# wire_diff.py  Cells and start nets that a metal change moved
 # ----------------------------------------------------------------------
 
 import argparse
@@ -59,12 +59,21 @@ def main():
             if name not in start and name not in listed:
                 misses.append(f"{section} {name}: new net not among the routed ones")
         counts[section] = kept
+    # every component keeps its name, master, status, place and orientation
+    start_cells = read_nets(args.start, "COMPONENTS")
+    final_cells = read_nets(args.final, "COMPONENTS")
+    for name in sorted(set(start_cells) | set(final_cells)):
+        if start_cells.get(name) != final_cells.get(name):
+            kind = "added" if name not in start_cells else "removed" if name not in final_cells else "changed"
+            misses.append(f"COMPONENTS {name}: {kind}")
+    counts["COMPONENTS"] = len(start_cells)
     for line in misses[:50]:
         print(f"FAIL  {line}")
-    print(f"wire diff: {counts['NETS']} start nets and {counts['SPECIALNETS']} special nets unchanged, "
+    print(f"wire diff: {counts['COMPONENTS']} components, {counts['NETS']} start nets and "
+          f"{counts['SPECIALNETS']} special nets checked, "
           f"{len(listed)} nets routed by the change")
     if misses:
-        print(f"wire diff: FAIL, {len(misses)} start nets changed")
+        print(f"wire diff: FAIL, {len(misses)} components or start nets changed")
         sys.exit(1)
     print("wire diff: PASS")
 
