@@ -270,15 +270,20 @@ what the modem top must provide and what it gets.
 
 - Release 1.3.1 is not signed off. Only partial sign-off runs (frozen,
   routing, slack; design and bench) have run on it. Its whole and release
-  runs, the equivalence of its metal netlist in CI, its views in
+  runs, a passing equivalence of its metal netlist and its CI step, its views in
   `views/release_1_3_1`, its scan shift simulation at the new chain
   length, its own checks and its CI steps are still to come, and `make
   signoff` does not yet include it.
+- Equivalence of release 1.3.1's metal netlist with its patched RTL
+  ended INCONCLUSIVE (exit 2) after 908 s, with 7,740 registers left
+  without a partner (runs/runs.rst, section 30). It is a miss, not a
+  pass, and its cause is not traced yet.
 - Release 1.3.1's `frozen` figures count one cell added and one removed
   for the METAL bit 0 tie swap, as the trial's did (runs/runs.rst,
   section 28), so its goals of 0 cells added and removed are expected to
   fail in the `goals` check although no cell changes (`base_layers`
-  passes).
+  passes). They failed so in a partial run and are open in
+  `signoff/pending` with a 'tool:' reason; `make metal1-wires` stands in.
 - The stage's timer reads release 1.3.1 at -7.3 ps setup where sign-off
   reads +1.56 ps, as release 1.3 read -7.0 against +1.5 ps. What the two
   timers do differently has not been traced yet.
