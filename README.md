@@ -425,9 +425,10 @@ of `signoff/coltsfoot_spares.toml`, the pool check and its four broken
 copies (`make spare-pool-faults`), and equivalence of the ECO netlist
 with its patched RTL. Releases 1.0 and 1.1 run in one half of `make -j
 2`, releases 1.2 and 1.3 in the other, and the last line counts the
-steps that ran. On a clean clone of f9f859a with an empty HOME it ended
-"12 steps passed" in 1,725 s (29 min) with the whole `make signoff` run
-S1 beside it.
+steps that ran. On a clean clone of 85ec859 with an empty HOME it ended
+"12 steps passed" in 1,756 s (29 min), with release 1.3.1's metal stage,
+a partial sign-off run and its equivalence running beside it. CI does not
+run release 1.3.1 yet.
 
 Other targets:
 
