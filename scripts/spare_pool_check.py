@@ -320,6 +320,31 @@ def read_plan(path, faults):
 
 
 # ----------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------
+
+def read_used(path, faults):
+    """Spare names a metal revision uses, with their line numbers."""
+    used = collections.OrderedDict()
+    if not os.path.isfile(path):
+        faults.add("input", "used list %s not found" % path)
+        return used
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 1:
+                faults.add("used", "line %d of the used list not understood: %s" % (number, line.strip()))
+                continue
+            if words[0] in used:
+                faults.add("used", "line %d: %s listed again, first on line %d" % (number, words[0], used[words[0]]))
+                continue
+            used[words[0]] = number
+    return used
+
+
+# ----------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------
 
@@ -380,6 +405,59 @@ def manhattan(first, second):
 # Checks
 # ----------------------------------------------------------------------
 
+def used_pins(layout, name, kind, master, inputs, outputs, tie_net, owner_of, used_rows, faults):
+    """Pins of a spare that a metal revision uses; its row goes to used_rows."""
+    group = int(SPARE_NAME.match(name).group(1))
+    signals, driven = [], []
+
+    # Inputs
+    # Only the clock pin of a used flop may join a clock tree. Inputs left
+    # on the tie net are allowed, since a revision can use part of a gate.
+    for pin in inputs.get(master, []):
+        nets = layout.spare_pins.get((name, pin), [])
+        if not nets:
+            faults.add("tie", "%s %s is not connected" % (name, pin))
+        elif len(nets) > 1:
+            faults.add("used", "%s %s is on %d nets: %s" % (name, pin, len(nets), " ".join(nets)))
+        for net in nets:
+            if net in owner_of and not (kind == "dff" and pin == "CLK"):
+                faults.add("clock", "%s %s is on net %s of clock %s" % (name, pin, net, owner_of[net][0]))
+            elif net != tie_net:
+                signals.append("%s=%s" % (pin, net))
+    if not signals:
+        faults.add("used", "%s is listed as used and has no input off %s" % (name, tie_net))
+    if kind == "dff" and layout.spare_pins.get((name, "CLK")) == [tie_net]:
+        faults.add("used", "%s CLK is still on %s, so the flop never loads" % (name, tie_net))
+
+    # Outputs
+    for pin in outputs.get(master, []):
+        nets = layout.spare_pins.get((name, pin), [])
+        if not nets:
+            faults.add("used", "%s %s is open, so the listed cell is not used" % (name, pin))
+        for net in nets:
+            loads = [member for member in layout.nets.get(net, []) if member != (name, pin)]
+            if net == tie_net:
+                faults.add("used", "%s %s drives the tie net %s" % (name, pin, tie_net))
+            elif net in owner_of:
+                faults.add("clock", "%s %s drives net %s of clock %s" % (name, pin, net, owner_of[net][0]))
+            elif not loads:
+                faults.add("used", "%s %s drives %s, which has nothing else on it" % (name, pin, net))
+            else:
+                driven.append("%s=%s" % (pin, net))
+
+    # Pins the cell view does not list
+    known = set(inputs.get(master, [])) | set(outputs.get(master, []))
+    for owner, pin in layout.spare_pins:
+        if owner == name and pin not in known:
+            faults.add("open", "%s pin %s is on %s" % (name, pin, " ".join(layout.spare_pins[(name, pin)])))
+
+    tied = [pin for pin in inputs.get(master, []) if layout.spare_pins.get((name, pin)) == [tie_net]]
+    on_signals = " ".join(signal.split("=")[0] for signal in signals) or "-"
+    outputs_to = " ".join(output.split("=")[1] for output in driven) or "-"
+    print("%-22s %-22s used %-14s tied %-14s drives %s" % (name, master, on_signals, " ".join(tied) or "-", outputs_to))
+    used_rows[name] = (group, kind, master, signals, driven)
+
+
 def check(arguments, faults):
     platform = arguments.platform
     lef_dir = arguments.lef_dir or (os.path.join(platform, "lef") if platform else None)
@@ -436,6 +514,22 @@ def check(arguments, faults):
     spare_count = sum(len(names) for names in members.values())
     if not spare_count:
         faults.add("pool", "no spare cells in %s" % arguments.layout)
+
+    # Listed spares
+    used = collections.OrderedDict()
+    if arguments.used is not None:
+        listed = read_used(arguments.used, faults)
+        spares = {name: (group, kind) for group, names in members.items() for name, kind in names}
+        for name, number in listed.items():
+            if name not in layout.components:
+                faults.add("used", "%s (line %d) is not in the layout" % (name, number))
+            elif name not in spares:
+                faults.add("used", "%s (line %d) is not a spare cell of the pool" % (name, number))
+            elif spares[name][1] == "tie":
+                faults.add("used", "%s (line %d) is a group's tie cell, which is never used" % (name, number))
+            else:
+                used[name] = spares[name]
+        print("used        %s  (%d names, %d spares used)" % (arguments.used, len(listed), len(used)))
 
     # Group positions and composition
     title("Groups")
@@ -549,6 +643,7 @@ def check(arguments, faults):
 
     # Ties and open outputs
     title("Spare pins")
+    used_rows = collections.OrderedDict()
     pins_of = collections.defaultdict(set)
     for owner, pin in layout.spare_pins:
         pins_of[owner].add(pin)
@@ -558,6 +653,9 @@ def check(arguments, faults):
         for name, kind in sorted(members[group]):
             master = layout.components[name][0]
             tied, opened = [], []
+            if name in used:
+                used_pins(layout, name, kind, master, inputs, outputs, tie_net, owner_of, used_rows, faults)
+                continue
             for pin in inputs.get(master, []):
                 nets = layout.spare_pins.get((name, pin), [])
                 if not nets:
@@ -604,6 +702,28 @@ def check(arguments, faults):
         if drivers != 1:
             faults.add("tie", "%s has %d drivers from spare_%02d_tie" % (tie_net, drivers, group))
 
+    # Used and free spares
+    if arguments.used is not None:
+        title("Used spares")
+        print("%d spares used. Signal inputs are the inputs off the group's tie net." % len(used))
+        print()
+        print("%-22s %-5s %-22s %-24s %s" % ("cell", "group", "master", "output", "signal inputs"))
+        for name, (group, kind, master, signals, driven) in sorted(used_rows.items()):
+            print("%-22s %-5s %-22s %-24s %s" % (name, "%02d" % group, master, " ".join(driven) or "-",
+                                                  " ".join(signals) or "-"))
+        print()
+        print("Free spares exclude the used ones.")
+        print()
+        print("%-6s %6s %6s %6s" % ("kind", "cells", "used", "free"))
+        free_rows = []
+        for kind in SPARE_MASTERS:
+            total = sum(1 for names in members.values() for _, kind_of in names if kind_of == kind)
+            taken = sum(1 for _, kind_of in used.values() if kind_of == kind)
+            free_rows.append((kind, total, taken, total - taken))
+        free_rows.append(("all",) + tuple(sum(row[index] for row in free_rows) for index in (1, 2, 3)))
+        for row in free_rows:
+            print("%-6s %6d %6d %6d" % row)
+
     # Tables
     if arguments.out_dir:
         os.makedirs(arguments.out_dir, exist_ok=True)
@@ -615,17 +735,32 @@ def check(arguments, faults):
         with open(os.path.join(arguments.out_dir, "spare_groups.csv"), "w", newline="") as handle:
             writer = csv.writer(handle)
             writer.writerow(["group", "kind", "x_um", "y_um", "plan_x_um", "plan_y_um", "cells"]
-                            + ["%s_%s_um" % (clock, figure) for clock in CLOCK_PORTS for figure in ("leaf", "flop")])
+                            + ["%s_%s_um" % (clock, figure) for clock in CLOCK_PORTS for figure in ("leaf", "flop")]
+                            + (["used", "used_cells"] if arguments.used is not None else []))
             for group, position in positions.items():
                 kind, planned = plan.get(group, ("-", None))
                 figures = []
                 for leaf, flop, _ in clock_rows[group]:
                     figures += ["%.3f" % leaf if leaf is not None else "", "%.3f" % flop if flop is not None else ""]
+                if arguments.used is not None:
+                    taken = sorted(name for name, (group_of, _) in used.items() if group_of == group)
+                    figures += [len(taken), " ".join(taken)]
                 writer.writerow(["%02d" % group, kind, "%.3f" % position[0], "%.3f" % position[1],
                                  "%.3f" % planned[0] if planned else "", "%.3f" % planned[1] if planned else "",
                                  len(members.get(group, []))] + figures)
+        if arguments.used is not None:
+            with open(os.path.join(arguments.out_dir, "spare_used.csv"), "w", newline="") as handle:
+                writer = csv.writer(handle)
+                writer.writerow(["cell", "group", "master", "signal_inputs", "outputs"])
+                for name, (group, kind, master, signals, driven) in sorted(used_rows.items()):
+                    writer.writerow([name, "%02d" % group, master, " ".join(signals), " ".join(driven)])
+            with open(os.path.join(arguments.out_dir, "spare_free.csv"), "w", newline="") as handle:
+                writer = csv.writer(handle)
+                writer.writerow(["kind", "cells", "used", "free"])
+                writer.writerows(free_rows)
         print()
         print("tables written to %s" % arguments.out_dir)
+    return list(used)
 
 
 def main():
@@ -639,21 +774,32 @@ def main():
     parser.add_argument("--max-distance", type=float, default=20.0,
                         help="largest distance in um from a standard cell to a group")
     parser.add_argument("--out-dir", help="folder for the distance and group tables")
+    parser.add_argument("--used", help="spares used by a metal revision, one name a line")
     arguments = parser.parse_args()
 
     faults = Faults()
+    used = None
     try:
-        check(arguments, faults)
+        used = check(arguments, faults)
     except Exception:
         traceback.print_exc()
         faults.add("crash", "the check stopped on an exception")
 
+    # The used spares are named in the summary so that a log's last line
+    # tells a metal revision's check from the release's.
+    used_note = ""
+    if arguments.used is not None:
+        if used is None:
+            used_note = "used list not judged"
+        else:
+            used_note = "%d spares used%s" % (len(used), ": " + " ".join(used) if used else "")
+
     print()
     faults.print()
     if faults.count():
-        print("spare pool check: FAIL (%d faults)" % faults.count())
+        print("spare pool check: FAIL (%d faults%s)" % (faults.count(), ", " + used_note if used_note else ""))
         return 1
-    print("spare pool check: PASS")
+    print("spare pool check: PASS%s" % (" (%s)" % used_note if used_note else ""))
     return 0
 
 

@@ -12,6 +12,14 @@ Faults, each in a copy of its own:
   untie         a spare input taken off its group's tie net
   clock         a spare flip-flop's clock pin moved onto a clock net
 
+With --used, the check runs with that list of used spares, on the control
+and on every copy above, and these faults are added:
+  used_empty    the layout against an empty used list
+  used_extra    the list plus an unused spare of the broken group
+  used_twice    the list with its first name repeated
+  used_open     one listed cell's output taken off its net
+  used_clock    one listed cell's data input moved onto a clock net
+
 Exit status 0 when the control passes and every fault is caught.
 """
 
@@ -22,6 +30,7 @@ import subprocess
 import sys
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "spare_pool_check.py")
+OUTPUT_PINS = ("Y", "QN")
 
 
 def read_sections(path):
@@ -144,6 +153,85 @@ def faulty_copies(parts, group, cell, clock_prefix):
     yield "clock", "clock", components, clocked
 
 
+def read_used(path):
+    names = []
+    if not os.path.isfile(path):
+        raise SystemExit("spare_pool_faults: used list %s not found" % path)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if len(words) > 1:
+                raise SystemExit("spare_pool_faults: line %d of %s not understood" % (number, path))
+            names += words
+    return names
+
+
+def find_pin(nets, instance, pins):
+    """Index of the net and the pin of the first of pins that instance has on a net."""
+    for pin in pins:
+        token = connection(instance, pin)
+        found = [index for index, statement in enumerate(nets) if token in statement]
+        if len(found) == 1:
+            return found[0], pin
+        if len(found) > 1:
+            raise SystemExit("spare_pool_faults: %s found on %d nets" % (token, len(found)))
+    raise SystemExit("spare_pool_faults: no net holds %s pin %s" % (instance, " or ".join(pins)))
+
+
+def used_copies(parts, used, group, cell, used_cell, clock_prefix):
+    """Yield (fault, expected category, components, nets, used names) for
+    the used list; components and nets are None where the layout is kept."""
+    components, nets = parts["components"], parts["nets"]
+    groups = {match.group(1) for match in (re.match(r"^spare_(\d+)_", name) for name in used) if match}
+    if "%02d" % group in groups:
+        raise SystemExit("spare_pool_faults: group %02d has used spares, choose another --group" % group)
+
+    yield "used_empty", "open", None, None, []
+    yield "used_extra", "used", None, None, used + ["spare_%02d_%s" % (group, cell)]
+    yield "used_twice", "used", None, None, used + used[:1]
+
+    # Output of one listed cell taken off its net
+    if not used:
+        raise SystemExit("spare_pool_faults: the used list is empty, so no listed cell can be opened")
+    opened = used_cell or used[0]
+    if opened not in used:
+        raise SystemExit("spare_pool_faults: %s is not in the used list" % opened)
+    index, pin = find_pin(nets, opened, OUTPUT_PINS)
+    open_nets = list(nets)
+    open_nets[index] = remove_connection(nets[index], opened, pin)
+    yield "used_open", "used", components, open_nets, used
+
+    # Data input of a listed cell on a clock net. A listed flop is taken
+    # first, since its own clock pin is allowed on the clock net.
+    flops = [name for name in used if "_dff_" in name]
+    moved = flops[0] if flops else used[0]
+    clock = [i for i, s in enumerate(nets) if statement_name(s).startswith(clock_prefix)]
+    if not clock:
+        raise SystemExit("spare_pool_faults: no net named %s*" % clock_prefix)
+    if flops:
+        index, pin = find_pin(nets, moved, ("D",))
+        target = find_pin(nets, moved, ("CLK",))[0]
+        if not statement_name(nets[target]).startswith(clock_prefix):
+            target = clock[0]
+    else:
+        pins = [token.split()[2] for token in re.findall(r"\( %s \S+ \)" % re.escape(moved), "".join(nets))]
+        pins = [pin for pin in pins if pin not in OUTPUT_PINS]
+        if not pins:
+            raise SystemExit("spare_pool_faults: %s has no input on a net" % moved)
+        index, pin = find_pin(nets, moved, pins[:1])
+        target = clock[0]
+    clocked = list(nets)
+    clocked[index] = remove_connection(nets[index], moved, pin)
+    clocked[target] = add_connection(clocked[target], moved, pin)
+    yield "used_clock", "clock", components, clocked, used
+
+
+def write_used(path, fault, names):
+    with open(path, "w") as handle:
+        handle.write("# Used spares for the %s fault\n" % fault)
+        handle.writelines(name + "\n" for name in names)
+
+
 def run_check(layout, plan, out_dir, extra):
     command = [sys.executable, CHECK, "--def", layout, "--plan", plan, "--out-dir", out_dir] + extra
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -159,13 +247,17 @@ def main():
     parser.add_argument("--cell", default="nand2_0", help="spare of that group to join or untie")
     parser.add_argument("--clock-prefix", default="clknet_", help="name prefix of the clock nets")
     parser.add_argument("--lef-dir", help="passed to the check")
+    parser.add_argument("--used", help="spares used by a metal revision, passed to the check")
+    parser.add_argument("--used-cell", help="listed spare whose output is opened (default the first listed)")
     arguments = parser.parse_args()
 
     extra = ["--lef-dir", arguments.lef_dir] if arguments.lef_dir else []
+    used = read_used(arguments.used) if arguments.used else None
+    with_list = extra + (["--used", arguments.used] if arguments.used else [])
     os.makedirs(arguments.out_dir, exist_ok=True)
     misses = 0
 
-    status, text = run_check(arguments.layout, arguments.plan, os.path.join(arguments.out_dir, "control"), extra)
+    status, text = run_check(arguments.layout, arguments.plan, os.path.join(arguments.out_dir, "control"), with_list)
     with open(os.path.join(arguments.out_dir, "control.log"), "w") as handle:
         handle.write(text)
     if status != 0:
@@ -175,16 +267,27 @@ def main():
         print("ok    control       the unchanged layout passes")
 
     parts = read_sections(arguments.layout)
-    for fault, category, components, nets in faulty_copies(parts, arguments.group, arguments.cell,
-                                                          arguments.clock_prefix):
-        layout = os.path.join(arguments.out_dir, fault + ".def")
-        write_copy(parts, layout, components, nets)
-        status, text = run_check(layout, arguments.plan, os.path.join(arguments.out_dir, fault), extra)
+    cases = [case + (None,) for case in faulty_copies(parts, arguments.group, arguments.cell, arguments.clock_prefix)]
+    if used is not None:
+        cases += list(used_copies(parts, used, arguments.group, arguments.cell, arguments.used_cell,
+                                  arguments.clock_prefix))
+    for fault, category, components, nets, names in cases:
+        layout = arguments.layout
+        if components is not None:
+            layout = os.path.join(arguments.out_dir, fault + ".def")
+            write_copy(parts, layout, components, nets)
+        options = with_list
+        if names is not None:
+            listing = os.path.join(arguments.out_dir, fault + "_used.txt")
+            write_used(listing, fault, names)
+            options = extra + ["--used", listing]
+        status, text = run_check(layout, arguments.plan, os.path.join(arguments.out_dir, fault), options)
         with open(os.path.join(arguments.out_dir, fault + ".log"), "w") as handle:
             handle.write(text)
         lines = [l for l in text.splitlines() if l.startswith("FAIL") and l.split()[1:2] == [category]]
         total = sum(1 for l in text.splitlines() if l.startswith("FAIL "))
-        os.remove(layout)
+        if layout != arguments.layout:
+            os.remove(layout)
         if status != 0 and lines:
             print("ok    %-13s caught, %d FAIL lines, first %s: %s"
                   % (fault, total, category, " ".join(lines[0].split()[2:])))
