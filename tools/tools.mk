@@ -79,6 +79,10 @@ xcheck:
 # inputs one folder below, since eqcheck refuses paths through links and
 # inputs in its working folder.
 EQUIV_NETLIST  ?= $(NETLIST)
+# A metal revision's spare flip-flops take the names of the RTL's
+# registers in the checker's copy (tools/equiv_names.py), since the
+# checker pairs registers by name first.
+EQUIV_NAMES    ?=
 EQUIV_DIR       = $(SYNTH_DIR)/equiv
 EQUIV_LIBS     := $(foreach vt,LVT RVT SLVT,SIMPLE_$(vt) INVBUF_$(vt) AO_$(vt) OA_$(vt) SEQ_$(vt))
 EQUIV_LIB_FILES = $(foreach group,$(EQUIV_LIBS),$(wildcard $(TOOL_LIB_DIR)/asap7sc7p5t_$(group)_SS_nldm_*.lib*)) \
@@ -92,6 +96,9 @@ equiv: $(EQUIV_NETLIST)
 	perl -0pe 's/(module\s+coltsfoot\s*\(.*?\);)/($$h = $$1) =~ s{\bscan_out\s*,\s*|,\s*scan_out\b(?=\s*\))}{}; $$h/se;' \
 	  -e 's/\boutput\s+(\[15:0\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/coltsfoot_net.v
+	$(if $(EQUIV_NAMES),python3 tools/equiv_names.py --netlist $(EQUIV_DIR)/coltsfoot_net.v --map $(EQUIV_NAMES) \
+	  --ladder $(SYNTH_DIR)/stages/ladder.txt --out $(EQUIV_DIR)/coltsfoot_named.v \
+	  && mv $(EQUIV_DIR)/coltsfoot_named.v $(EQUIV_DIR)/coltsfoot_net.v)
 	sed 's|$${LIBS}|[$(subst $(space),$(comma) ,$(strip $(EQUIV_LIB_FILES)))]|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(SYNTH_DIR)) && \
 	  /usr/bin/time -f 'equivalence took %e s' eqcheck --config equiv/job.yaml 2>&1 | tee equiv/eqcheck.log
