@@ -225,7 +225,8 @@ SIGNOFF_ARGS ?=
 
 # Release 1.0, then the release 1.1 ECO on its routed database, then
 # the 1,536 MHz grade (release 1.2) from its own synthesis, then the
-# release 1.3 ECO on the grade's routed database. Each runs its
+# release 1.3 ECO on the grade's routed database, then release 1.3.1's
+# metal stage on release 1.3's routed database. Each runs its
 # configuration and the project's own checks on its layout.
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
@@ -234,6 +235,7 @@ ifeq ($(GRADE),)
 	$(MAKE) eco-signoff
 	$(MAKE) g1536-signoff
 	$(MAKE) spares-signoff
+	$(MAKE) metal1-signoff
 endif
 
 ci-flow: $(PNR_DIR)/6_final.odb
@@ -250,7 +252,8 @@ ci-flow: $(PNR_DIR)/6_final.odb
 # simulation of the routed netlist, the early sign-off on the placed
 # design, equivalence of the routed netlist with the RTL, and the
 # release 1.1 ECO on that layout; beside them the 1,536 MHz grade's flow
-# and checks and the release 1.3 ECO on the grade's layout. Each step
+# and checks, the release 1.3 ECO on the grade's layout and release
+# 1.3.1's metal stage on release 1.3's layout. Each step
 # stops the run on a failure, and the summary counts the steps that ran.
 CI_SIGNOFF      := build/signoff/ci
 CI_STEPS        := build/ci_steps
@@ -278,11 +281,12 @@ ci-release:
 ci-levels:
 	$(call ci_step,release_1_2,$(MAKE) g1536-ci-grade)
 	$(call ci_step,release_1_3,$(MAKE) ci-spares)
+	$(call ci_step,release_1_3_1,$(MAKE) ci-metal1)
 
 # The patched copies are made first, since both halves read them.
 ci:
 	rm -rf $(CI_STEPS)
-	$(MAKE) eco-source spares-source
+	$(MAKE) eco-source spares-source metal1-source
 	$(MAKE) -j 2 ci-release ci-levels
 	@echo "$$(ls $(CI_STEPS) | wc -l) steps passed: $$(ls $(CI_STEPS) | paste -sd ' ')"
 

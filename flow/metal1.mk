@@ -13,8 +13,8 @@ METAL1_PATCHES  := eco/metal1_rtl.patch $(wildcard eco/metal1_model.patch eco/me
 METAL1_JSON     := design_metal1.json
 METAL1_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL1_JSON)"))["files"]))')
 
-.PHONY: metal1-source metal1-synth metal1-stage metal1-wires metal1-timing metal1-bounds metal1-bounds metal1-gds metal1-checks metal1-views \
-        metal1-views-commit metal1-picture metal1-pool-check ci-metal1 metal1-signoff
+.PHONY: metal1-source metal1-synth metal1-stage metal1-wires metal1-timing metal1-bounds metal1-gds metal1-checks metal1-views \
+        metal1-views-commit metal1-picture metal1-pool-check metal1-pool-faults ci-metal1 metal1-signoff
 
 # ----------------------------------------------------------------------
 # Patched copy
@@ -163,3 +163,111 @@ METAL1_CASES    := tests/cases_1_3_1
 metal1-cases: $(METAL1_SRC)/applied
 	python3 $(METAL1_SRC)/model/test_model.py
 	python3 $(METAL1_SRC)/model/gen_cases.py --folder $(METAL1_CASES)
+
+# ----------------------------------------------------------------------
+# Own checks, views and picture on the metal revision's layout
+# ----------------------------------------------------------------------
+
+# The grade's targets, run on the metal stage's layout, the patched copy
+# and its testbench, each into a folder of its own.
+METAL1_ON_LAYOUT = $(MAKE) -s GRADE=1536 PNR_DIR=$(METAL1_PNR_DIR) FINAL_DB= \
+                     FLOORPLAN_START=build/g1536/pnr/1_5_scan_swap.def \
+                     SIGNOFF_CONFIG=signoff/coltsfoot_metal1.toml DESIGN_JSON=$(METAL1_JSON) \
+                     BENCH_DIR=$(METAL1_SRC)/tb GATE_DIR=$(METAL1_DIR)/gate_activity SCAN_DIR=$(METAL1_DIR)/scan_shift \
+                     XCHECK_LOG=$(METAL1_DIR)/xcheck/xcheck.log RANDOM_DIR=$(METAL1_DIR)/random_starts \
+                     VIEW_COMMIT_DIR=views/release_1_3_1 PICTURE=runs/layout_1_3_1.png \
+                     VIEW_GRADE_NOTE="Release 1.3.1, metal revision 1 of release 1.3 (EVICTED in summary bit 60): clk at 651.042 ps."
+
+# The spare cells that the revision uses, and the rest of the pool under
+# the pool rules of release 1.3.
+METAL1_USED      := eco/metal1_spares_used.txt
+METAL1_USED_EXPR := ^($(shell grep -v '^\#' $(METAL1_USED) 2>/dev/null | grep . | paste -sd '|'))$$
+
+metal1-pool-check: $(METAL1_PNR_DIR)/6_final.odb
+	python3 scripts/spare_pool_check.py --def $(METAL1_PNR_DIR)/6_final.def --plan $(SPARES_PNR_DIR)/spare_plan.csv \
+	  --used $(METAL1_USED) --out-dir $(METAL1_DIR)/pool_check > $(METAL1_PNR_DIR)/logs/spare_pool_check.log 2>&1 \
+	  || { tail -n 30 $(METAL1_PNR_DIR)/logs/spare_pool_check.log; exit 1; }
+	tail -n 1 $(METAL1_PNR_DIR)/logs/spare_pool_check.log
+
+# The pool check with the used list on broken copies and lists: each
+# must fail it, and the unchanged layout with its list must pass.
+metal1-pool-faults: $(METAL1_PNR_DIR)/6_final.odb
+	python3 scripts/spare_pool_faults.py --def $(METAL1_PNR_DIR)/6_final.def --plan $(SPARES_PNR_DIR)/spare_plan.csv \
+	  --used $(METAL1_USED) --out-dir $(METAL1_DIR)/pool_faults > $(METAL1_PNR_DIR)/logs/spare_pool_faults.log 2>&1 \
+	  || { cat $(METAL1_PNR_DIR)/logs/spare_pool_faults.log; exit 1; }
+	cat $(METAL1_PNR_DIR)/logs/spare_pool_faults.log
+
+metal1-checks: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_SRC)/applied
+	$(METAL1_ON_LAYOUT) own-checks
+	$(call own_check,wires,$(MAKE) -s metal1-wires)
+	$(call own_check,spares,$(MAKE) -s metal1-pool-check)
+	$(call own_check,spare_faults,$(MAKE) -s metal1-pool-faults)
+
+metal1-views: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_PNR_DIR)/6_final.gds
+	$(METAL1_ON_LAYOUT) views
+
+metal1-views-commit:
+	$(METAL1_ON_LAYOUT) views-commit
+
+# The used spare cells are drawn in their own colour.
+metal1-picture: $(METAL1_PNR_DIR)/6_final.odb scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py \
+	  -rd def_file=$(METAL1_PNR_DIR)/6_final.def -rd out=runs/layout_1_3_1.png -rd width=1200 \
+	  -rd highlight='$(METAL1_USED_EXPR)' > $(METAL1_PNR_DIR)/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+# The metal netlist against the patched RTL, with release 1.3.1's
+# synthesis as reference and hints. The checker pairs registers by name
+# first, and the spare flip-flop that holds EVICTED keeps its spare name
+# in the layout: without the map, the check ended INCONCLUSIVE. The map
+# names it as synthesis names the RTL's register, in the checker's copy
+# only. The fault copy joins bit 60's summary term to the old data in
+# place of the summary select, so that EVICTED never shows: the check
+# must not pass on it.
+METAL1_NAMES  := eco/metal1_equiv_names.txt
+METAL1_FAULT  := $(METAL1_DIR)/equiv_fault
+METAL1_EQUIV   = $(MAKE) -s equiv NETLIST=$(METAL1_NETLIST) RTL_FILES="$(METAL1_RTL)" \
+                   EQUIV_NETLIST=$(METAL1_PNR_DIR)/6_final.v EQUIV_NAMES=$(METAL1_NAMES)
+
+.PHONY: metal1-equiv metal1-equiv-fault
+
+metal1-equiv: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_NETLIST)
+	$(METAL1_EQUIV)
+
+metal1-equiv-fault: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_NETLIST)
+	@mkdir -p $(METAL1_FAULT)/synth
+	cp -r $(METAL1_DIR)/synth/coltsfoot.v $(METAL1_DIR)/synth/stages $(METAL1_FAULT)/synth/
+	perl -0pe 's/(spare_05_ao22_0 \(.*?\.B1\()net4767\)/$${1}metal1_bit60_old)/s' \
+	  $(METAL1_PNR_DIR)/6_final.v > $(METAL1_FAULT)/6_final.v
+	@! cmp -s $(METAL1_PNR_DIR)/6_final.v $(METAL1_FAULT)/6_final.v || { echo "metal1-equiv-fault: the fault was not made"; exit 1; }
+	@if $(MAKE) -s equiv NETLIST=$(METAL1_FAULT)/synth/coltsfoot.v RTL_FILES="$(METAL1_RTL)" \
+	     EQUIV_NETLIST=$(METAL1_FAULT)/6_final.v EQUIV_NAMES=$(METAL1_NAMES) > $(METAL1_FAULT)/equiv.log 2>&1; then \
+	  echo "metal1-equiv-fault: FAIL, the check passed on the fault copy"; exit 1; \
+	else \
+	  echo "metal1-equiv-fault: caught, $$(grep -o 'Verdict: [A-Z ]*([^)]*)' $(METAL1_FAULT)/synth/equiv/eqcheck.log)"; \
+	fi
+
+# ----------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------
+
+# The metal stage at full size with its router gate and the comparison
+# of every start net, the lock, design, testbench, frozen and slack
+# checks of the release's configuration, the pool check with the used
+# list, and equivalence of the metal netlist with the patched RTL.
+ci-metal1: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_NETLIST)
+	$(SPARES_FLOORPLAN_CHECK) --placed $(METAL1_PNR_DIR)/6_final.def
+	python3 scripts/flow_gate.py --log $(METAL1_PNR_DIR)/logs/6_final.log --stage 6_final \
+	  --drc $(METAL1_PNR_DIR)/6_final.drc.rpt --pending signoff/pending --name coltsfoot_metal1 --slack-by-signoff
+	$(MAKE) -s metal1-wires
+	signoff run signoff/coltsfoot_metal1.toml --only lock,design,bench,frozen,slack -j 8 --out $(CI_SIGNOFF)/metal1_function
+	$(MAKE) -s metal1-pool-check
+	$(MAKE) -s metal1-pool-faults
+	$(METAL1_EQUIV)
+
+metal1-signoff: $(METAL1_PNR_DIR)/6_final.gds $(METAL1_NETLIST) metal1-views
+	signoff run signoff/coltsfoot_metal1.toml $(SIGNOFF_ARGS)
+	$(MAKE) metal1-checks
