@@ -7,6 +7,7 @@ include flow/config.mk
 -include tools/scan_shift.mk
 -include tools/gate_activity.mk
 -include tools/random_starts.mk
+-include tools/gate_bench.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -ec
