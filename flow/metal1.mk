@@ -202,6 +202,9 @@ metal1-checks: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_SRC)/applied
 	$(call own_check,wires,$(MAKE) -s metal1-wires)
 	$(call own_check,spares,$(MAKE) -s metal1-pool-check)
 	$(call own_check,spare_faults,$(MAKE) -s metal1-pool-faults)
+	$(call own_check,gate_bench,$(MAKE) -s metal1-gate-bench)
+	$(call own_check,gate_bench_fault,$(MAKE) -s metal1-gate-bench-fault)
+	$(call own_check,equiv_fault,$(MAKE) -s metal1-equiv-fault)
 
 metal1-views: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_PNR_DIR)/6_final.gds
 	$(METAL1_ON_LAYOUT) views
@@ -237,17 +240,43 @@ METAL1_EQUIV   = $(MAKE) -s equiv NETLIST=$(METAL1_NETLIST) RTL_FILES="$(METAL1_
 metal1-equiv: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_NETLIST)
 	$(METAL1_EQUIV)
 
-metal1-equiv-fault: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_NETLIST)
+# Only the top level makes the copy: in the grade's own make calls the
+# metal layout would match the grade's stage rules.
+ifeq ($(GRADE),)
+$(METAL1_FAULT)/6_final.v: $(METAL1_PNR_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	perl -0pe 's/(spare_05_ao22_0 \(.*?\.B1\()net4767\)/$${1}metal1_bit60_old)/s' $(METAL1_PNR_DIR)/6_final.v > $@
+	@! cmp -s $(METAL1_PNR_DIR)/6_final.v $@ || { echo "metal1 fault copy: the fault was not made"; rm -f $@; exit 1; }
+endif
+
+metal1-equiv-fault: $(METAL1_FAULT)/6_final.v $(METAL1_NETLIST)
 	@mkdir -p $(METAL1_FAULT)/synth
 	cp -r $(METAL1_DIR)/synth/coltsfoot.v $(METAL1_DIR)/synth/stages $(METAL1_FAULT)/synth/
-	perl -0pe 's/(spare_05_ao22_0 \(.*?\.B1\()net4767\)/$${1}metal1_bit60_old)/s' \
-	  $(METAL1_PNR_DIR)/6_final.v > $(METAL1_FAULT)/6_final.v
-	@! cmp -s $(METAL1_PNR_DIR)/6_final.v $(METAL1_FAULT)/6_final.v || { echo "metal1-equiv-fault: the fault was not made"; exit 1; }
 	@if $(MAKE) -s equiv NETLIST=$(METAL1_FAULT)/synth/coltsfoot.v RTL_FILES="$(METAL1_RTL)" \
 	     EQUIV_NETLIST=$(METAL1_FAULT)/6_final.v EQUIV_NAMES=$(METAL1_NAMES) > $(METAL1_FAULT)/equiv.log 2>&1; then \
 	  echo "metal1-equiv-fault: FAIL, the check passed on the fault copy"; exit 1; \
 	else \
 	  echo "metal1-equiv-fault: caught, $$(grep -o 'Verdict: [A-Z ]*([^)]*)' $(METAL1_FAULT)/synth/equiv/eqcheck.log)"; \
+	fi
+
+# ----------------------------------------------------------------------
+# Testbench on the metal netlist
+# ----------------------------------------------------------------------
+
+# The metal netlist has no synthesis of its own, so the bench's twelve
+# runs go on it as on the RTL, zero-delay. The fault copy above must fail
+# the EVICTED run.
+.PHONY: metal1-gate-bench metal1-gate-bench-fault
+
+metal1-gate-bench: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_SRC)/applied
+	$(METAL1_ON_LAYOUT) gate-bench GATE_BENCH_DIR=$(METAL1_DIR)/gate_bench
+
+metal1-gate-bench-fault: $(METAL1_FAULT)/6_final.v $(METAL1_SRC)/applied
+	@if $(METAL1_ON_LAYOUT) gate-bench GATE_BENCH_DIR=$(METAL1_FAULT)/gate_bench GATE_BENCH_NETLIST=$(METAL1_FAULT)/6_final.v \
+	     GATE_BENCH_TESTS=evicted > $(METAL1_FAULT)/gate_bench.log 2>&1; then \
+	  echo "metal1-gate-bench-fault: FAIL, the EVICTED run passed on the fault copy"; exit 1; \
+	else \
+	  echo "metal1-gate-bench-fault: caught, $$(grep -m 1 'gate bench: FAIL' $(METAL1_FAULT)/gate_bench.log)"; \
 	fi
 
 # ----------------------------------------------------------------------
@@ -257,7 +286,10 @@ metal1-equiv-fault: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_NETLIST)
 # The metal stage at full size with its router gate and the comparison
 # of every start net, the lock, design, testbench, frozen and slack
 # checks of the release's configuration, the pool check with the used
-# list, and equivalence of the metal netlist with the patched RTL.
+# list and its fault copies, the EVICTED and REVISION runs of the bench
+# on the metal netlist and on its fault copy, and equivalence of the
+# metal netlist with the patched RTL. The equivalence fault copy ran
+# INCONCLUSIVE for 863 s, so it stays with the own checks.
 ci-metal1: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_NETLIST)
 	$(SPARES_FLOORPLAN_CHECK) --placed $(METAL1_PNR_DIR)/6_final.def
 	python3 scripts/flow_gate.py --log $(METAL1_PNR_DIR)/logs/6_final.log --stage 6_final \
@@ -266,6 +298,8 @@ ci-metal1: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_NETLIST)
 	signoff run signoff/coltsfoot_metal1.toml --only lock,design,bench,frozen,slack -j 8 --out $(CI_SIGNOFF)/metal1_function
 	$(MAKE) -s metal1-pool-check
 	$(MAKE) -s metal1-pool-faults
+	$(METAL1_ON_LAYOUT) gate-bench GATE_BENCH_DIR=$(METAL1_DIR)/gate_bench GATE_BENCH_TESTS="evicted revision"
+	$(MAKE) -s metal1-gate-bench-fault
 	$(METAL1_EQUIV)
 
 metal1-signoff: $(METAL1_PNR_DIR)/6_final.gds $(METAL1_NETLIST) metal1-views
