@@ -14,7 +14,36 @@ LEFT_EDGE_PORTS = re.compile(r"^(report_\w+|p\w+|irq|scan_\w+|test_mode)(\[\d+\]
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 GRID_ONLY_LAYERS = {"M8", "M9"}
 SCAN_FLOP = re.compile(r"^SDFH")
+PLAIN_FLOP = re.compile(r"^DFF[HL]Q")
+CELL_BASE = re.compile(r"^([A-Z]+\d*)x")
 CLOCK_THROUGH = {"GCLK": "CLK", "Y": "A"}
+
+# Gate scan multiplexers
+# A cell outside the table, or past MUX_DEPTH gates, is kept as an unknown
+# net rather than failed, so it passes only where scan_en masks it off.
+MUX_DEPTH = 4
+SHIFT_PORTS = ("scan_en", "test_mode")
+TIE_VALUES = {"TIEHI": 1, "TIELO": 0}
+CELL_FUNCTIONS = {
+    "BUF":   (("A",), lambda p: p["A"]),
+    "INV":   (("A",), lambda p: 1 - p["A"]),
+    "AND2":  (("A", "B"), lambda p: p["A"] & p["B"]),
+    "AND3":  (("A", "B", "C"), lambda p: p["A"] & p["B"] & p["C"]),
+    "OR2":   (("A", "B"), lambda p: p["A"] | p["B"]),
+    "OR3":   (("A", "B", "C"), lambda p: p["A"] | p["B"] | p["C"]),
+    "NAND2": (("A", "B"), lambda p: 1 - (p["A"] & p["B"])),
+    "NAND3": (("A", "B", "C"), lambda p: 1 - (p["A"] & p["B"] & p["C"])),
+    "NOR2":  (("A", "B"), lambda p: 1 - (p["A"] | p["B"])),
+    "NOR3":  (("A", "B", "C"), lambda p: 1 - (p["A"] | p["B"] | p["C"])),
+    "AO21":  (("A1", "A2", "B"), lambda p: p["A1"] & p["A2"] | p["B"]),
+    "AO22":  (("A1", "A2", "B1", "B2"), lambda p: p["A1"] & p["A2"] | p["B1"] & p["B2"]),
+    "AOI21": (("A1", "A2", "B"), lambda p: 1 - (p["A1"] & p["A2"] | p["B"])),
+    "AOI22": (("A1", "A2", "B1", "B2"), lambda p: 1 - (p["A1"] & p["A2"] | p["B1"] & p["B2"])),
+    "OA21":  (("A1", "A2", "B"), lambda p: (p["A1"] | p["A2"]) & p["B"]),
+    "OA22":  (("A1", "A2", "B1", "B2"), lambda p: (p["A1"] | p["A2"]) & (p["B1"] | p["B2"])),
+    "OAI21": (("A1", "A2", "B"), lambda p: 1 - ((p["A1"] | p["A2"]) & p["B"])),
+    "OAI22": (("A1", "A2", "B1", "B2"), lambda p: 1 - ((p["A1"] | p["A2"]) & (p["B1"] | p["B2"]))),
+}
 
 
 # ----------------------------------------------------------------------
@@ -254,13 +283,156 @@ def driven_by_port(design, outputs, net, port):
     return False
 
 
-def next_scan_step(design, net, chain):
-    """Next SI pin, lockup latch or output gate behind a net, through buffers
-    and inverters."""
+def index_drivers(design, outputs):
+    """Driver (instance, pin) of each net, or ("PIN", port) for an input port."""
+    design.drivers = {}
+    for net, members in design.nets.items():
+        for owner, pin in members:
+            if owner == "PIN":
+                design.drivers.setdefault(net, (owner, pin))
+            elif pin in outputs.get(design.components[owner][0], ()):
+                design.drivers[net] = (owner, pin)
+
+
+def cell_base(master):
+    match = CELL_BASE.match(master)
+    return match.group(1) if match else master
+
+
+def through_buffers(design, net):
+    """Walks back over buffers and inverters; returns the net and the inversions."""
+    inversions = 0
+    for _ in range(10000):
+        driver = design.drivers.get(net)
+        if driver is None or driver[0] == "PIN":
+            return net, inversions
+        master = design.components[driver[0]][0]
+        if not master.startswith(("BUF", "HB", "INV")):
+            return net, inversions
+        inversions += master.startswith("INV")
+        net = design.pin_nets[driver[0]].get("A")
+    raise SystemExit("buffer loop at net %s" % net)
+
+
+def invert(value, inversions):
+    if inversions % 2 == 0 or value[0] == "mixed":
+        return value
+    if value[0] == "constant":
+        return ("constant", 1 - value[1])
+    return ("net", value[1], 1 - value[2])
+
+
+def combine(pins, function, inputs):
+    """Output of a cell over every value of its unknown inputs: a constant,
+    one input's net, or a mix."""
+    keys = []
+    for pin in pins:
+        value = inputs[pin]
+        key = ("net", value[1]) if value[0] == "net" else ("pin", pin)
+        if value[0] != "constant" and key not in keys:
+            keys.append(key)
+    results = []
+    for number in range(1 << len(keys)):
+        assigned = {key: (number >> index) & 1 for index, key in enumerate(keys)}
+        levels = {}
+        for pin in pins:
+            value = inputs[pin]
+            if value[0] == "constant":
+                levels[pin] = value[1]
+            elif value[0] == "net":
+                levels[pin] = assigned[("net", value[1])] ^ value[2]
+            else:
+                levels[pin] = assigned[("pin", pin)]
+        results.append((assigned, function(levels)))
+    if len({level for _, level in results}) == 1:
+        return ("constant", results[0][1])
+    for key in keys:
+        for parity in (0, 1):
+            if all(level == assigned[key] ^ parity for assigned, level in results):
+                if key[0] == "net":
+                    return ("net", key[1], parity)
+                return inputs[key[1]]
+    support = set()
+    for pin in pins:
+        value = inputs[pin]
+        if value[0] == "net":
+            support.add(value[1])
+        elif value[0] == "mixed":
+            support |= value[1]
+    return ("mixed", frozenset(support))
+
+
+def shift_value(design, net, notes, depth=MUX_DEPTH):
+    """Value of a net with scan_en and test_mode at 1: ("constant", level),
+    ("net", net, inversions) or ("mixed", nets). Notes collect why a net
+    was left unknown."""
+    if net is None:
+        notes["open input"] = "unconnected"
+        return ("mixed", frozenset(["open input"]))
+    root, inversions = through_buffers(design, net)
+    driver = design.drivers.get(root)
+    if driver is None:
+        notes[root] = "undriven"
+        return ("net", root, inversions % 2)
+    owner, pin = driver
+    if owner == "PIN":
+        if pin in SHIFT_PORTS:
+            notes.setdefault("shift ports", set()).add(pin)
+            return ("constant", 1 - inversions % 2)
+        notes[root] = "port"
+        return ("net", root, inversions % 2)
+    master = design.components[owner][0]
+    base = cell_base(master)
+    if base in TIE_VALUES:
+        return invert(("constant", TIE_VALUES[base]), inversions)
+    if base not in CELL_FUNCTIONS:
+        sequential = master.startswith(("SDF", "DFF", "DLL", "DHL", "ICG"))
+        notes[root] = "%s %s%s" % (owner, master, "" if sequential else ", no function in the table")
+        return ("net", root, inversions % 2)
+    if depth == 0:
+        notes[root] = "%s %s, past %d cells" % (owner, master, MUX_DEPTH)
+        return ("net", root, inversions % 2)
+    pins, function = CELL_FUNCTIONS[base]
+    inputs = {name: shift_value(design, design.pin_nets[owner].get(name), notes, depth - 1) for name in pins}
+    return invert(combine(pins, function, inputs), inversions)
+
+
+def scan_muxes(design):
+    """Plain flops whose D in shift is one net through a gate multiplexer on
+    scan_en, by that net, and the plain flops refused, by each net of D."""
+    muxed, refused = collections.defaultdict(list), collections.defaultdict(list)
+    for name, (master, _) in design.components.items():
+        if not PLAIN_FLOP.match(master):
+            continue
+        notes = {}
+        value = shift_value(design, design.pin_nets[name].get("D"), notes)
+        if value[0] == "constant":
+            continue
+        if value[0] == "net" and "scan_en" in notes.get("shift ports", ()):
+            muxed[value[1]].append(name)
+            continue
+        support = sorted(value[1]) if value[0] == "mixed" else [value[1]]
+        for net in support:
+            refused[net].append((name, support, notes))
+    return muxed, refused
+
+
+def refusal(net, name, support, notes):
+    if support == [net]:
+        return "%s D follows the chain in shift with no scan_en in its cone" % name
+    others = [other for other in support if other != net]
+    return "%s D in shift depends on %d nets besides the chain, such as %s" % (
+        name, len(others), ", ".join("%s (%s)" % (other, notes.get(other, "?")) for other in others[:3]))
+
+
+def next_scan_step(design, net, chain, muxed=None):
+    """Next SI pin, lockup latch, gate-muxed plain flop or output gate behind
+    a net, through buffers and inverters."""
     found, frontier = [], [net]
     for _ in range(16):
         following = []
         for current in frontier:
+            found.extend((owner, "muxed") for owner in (muxed or {}).get(current, ()))
             for owner, pin in design.nets.get(current, []):
                 if owner == "PIN":
                     continue
@@ -395,15 +567,20 @@ def main():
         for owner, pin in members:
             if owner != "PIN":
                 placed.pin_nets[owner][pin] = net
+    index_drivers(placed, outputs)
+    muxed, refused = scan_muxes(placed)
     chains = int(settings["SCAN_CHAINS"])
     lengths, problems, seen = [], [], set()
     for chain in range(chains):
         net = placed.pins.get("scan_in[%d]" % chain, (None,))[0]
         length, domain, lockups, last = 0, None, 0, None
         for _ in range(100000):
-            steps = next_scan_step(placed, net, chain)
+            steps = next_scan_step(placed, net, chain, muxed)
             if len(steps) != 1:
-                problems.append("chain %d has %d ways on after %d flops" % (chain, len(steps), length))
+                root = through_buffers(placed, net)[0]
+                reasons = [refusal(root, *entry) for entry in refused.get(root, [])] if not steps else []
+                problems.append("chain %d has %d ways on after %d flops%s" % (
+                    chain, len(steps), length, "".join(", " + reason for reason in reasons[:2])))
                 break
             owner, kind = steps[0]
             if kind == "end":
@@ -417,8 +594,11 @@ def main():
                 problems.append("chain %d changes clock at %s without a lockup latch" % (chain, owner))
             domain, lockups, last = clock, 0, owner
             length += 1
-            seen.add(owner)
-            net = placed.pin_nets[owner].get("QN")
+            if kind == "flop":
+                seen.add(owner)
+                net = placed.pin_nets[owner].get("QN")
+            else:
+                net = placed.pin_nets[owner].get("QN", placed.pin_nets[owner].get("Q"))
         if last and "sync_first" in last:
             problems.append("chain %d ends on %s" % (chain, last))
         lengths.append(length)

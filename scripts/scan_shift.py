@@ -18,7 +18,36 @@ LOCKUP = re.compile(r"^DLL")
 NON_INVERTING = re.compile(r"^(BUF|HB|assign$)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 AND_GATE = re.compile(r"^AND2x")
+PLAIN_FLOP = re.compile(r"^DFF[HL]Q")
+CELL_BASE = re.compile(r"^([A-Z]+\d*)x")
 VT_SUFFIX = re.compile(r"^(.*_ASAP7_75t_)(L|R|SL)$")
+
+# Gate scan multiplexers
+# A cell outside the table, or past MUX_DEPTH gates, is kept as an unknown
+# net rather than failed, so it passes only where scan_en masks it off.
+MUX_DEPTH = 4
+SHIFT_PORTS = ("scan_en", "test_mode")
+TIE_VALUES = {"TIEHI": 1, "TIELO": 0}
+CELL_FUNCTIONS = {
+    "BUF":   (("A",), lambda p: p["A"]),
+    "INV":   (("A",), lambda p: 1 - p["A"]),
+    "AND2":  (("A", "B"), lambda p: p["A"] & p["B"]),
+    "AND3":  (("A", "B", "C"), lambda p: p["A"] & p["B"] & p["C"]),
+    "OR2":   (("A", "B"), lambda p: p["A"] | p["B"]),
+    "OR3":   (("A", "B", "C"), lambda p: p["A"] | p["B"] | p["C"]),
+    "NAND2": (("A", "B"), lambda p: 1 - (p["A"] & p["B"])),
+    "NAND3": (("A", "B", "C"), lambda p: 1 - (p["A"] & p["B"] & p["C"])),
+    "NOR2":  (("A", "B"), lambda p: 1 - (p["A"] | p["B"])),
+    "NOR3":  (("A", "B", "C"), lambda p: 1 - (p["A"] | p["B"] | p["C"])),
+    "AO21":  (("A1", "A2", "B"), lambda p: p["A1"] & p["A2"] | p["B"]),
+    "AO22":  (("A1", "A2", "B1", "B2"), lambda p: p["A1"] & p["A2"] | p["B1"] & p["B2"]),
+    "AOI21": (("A1", "A2", "B"), lambda p: 1 - (p["A1"] & p["A2"] | p["B"])),
+    "AOI22": (("A1", "A2", "B1", "B2"), lambda p: 1 - (p["A1"] & p["A2"] | p["B1"] & p["B2"])),
+    "OA21":  (("A1", "A2", "B"), lambda p: (p["A1"] | p["A2"]) & p["B"]),
+    "OA22":  (("A1", "A2", "B1", "B2"), lambda p: (p["A1"] | p["A2"]) & (p["B1"] | p["B2"])),
+    "OAI21": (("A1", "A2", "B"), lambda p: 1 - ((p["A1"] | p["A2"]) & p["B"])),
+    "OAI22": (("A1", "A2", "B1", "B2"), lambda p: 1 - ((p["A1"] | p["A2"]) & (p["B1"] | p["B2"]))),
+}
 
 
 class Fault(Exception):
@@ -253,6 +282,115 @@ def clock_enabled(netlist, net):
     return True
 
 
+def cell_base(master):
+    match = CELL_BASE.match(master)
+    return match.group(1) if match else master
+
+
+def invert(value, inversions):
+    if inversions % 2 == 0 or value[0] == "mixed":
+        return value
+    if value[0] == "constant":
+        return ("constant", 1 - value[1])
+    return ("net", value[1], 1 - value[2])
+
+
+def combine(pins, function, inputs):
+    """Output of a cell over every value of its unknown inputs: a constant,
+    one input's net, or a mix."""
+    keys = []
+    for pin in pins:
+        value = inputs[pin]
+        key = ("net", value[1]) if value[0] == "net" else ("pin", pin)
+        if value[0] != "constant" and key not in keys:
+            keys.append(key)
+    results = []
+    for number in range(1 << len(keys)):
+        assigned = {key: (number >> index) & 1 for index, key in enumerate(keys)}
+        levels = {}
+        for pin in pins:
+            value = inputs[pin]
+            if value[0] == "constant":
+                levels[pin] = value[1]
+            elif value[0] == "net":
+                levels[pin] = assigned[("net", value[1])] ^ value[2]
+            else:
+                levels[pin] = assigned[("pin", pin)]
+        results.append((assigned, function(levels)))
+    if len({level for _, level in results}) == 1:
+        return ("constant", results[0][1])
+    for key in keys:
+        for parity in (0, 1):
+            if all(level == assigned[key] ^ parity for assigned, level in results):
+                if key[0] == "net":
+                    return ("net", key[1], parity)
+                return inputs[key[1]]
+    support = set()
+    for pin in pins:
+        value = inputs[pin]
+        if value[0] == "net":
+            support.add(value[1])
+        elif value[0] == "mixed":
+            support |= value[1]
+    return ("mixed", frozenset(support))
+
+
+def shift_value(netlist, net, notes, depth=MUX_DEPTH):
+    """Value of a net with scan_en and test_mode at 1: ("constant", level),
+    ("net", net, inversions) or ("mixed", nets). Notes collect why a net
+    was left unknown."""
+    if net is None:
+        notes["open input"] = "unconnected"
+        return ("mixed", frozenset(["open input"]))
+    root, inversions = through_buffers(netlist, net)
+    if root in ("constant 1'b0", "constant 1'b1"):
+        return invert(("constant", int(root[-1])), inversions)
+    driver = netlist.drivers.get(root, "undriven")
+    if driver == "undriven":
+        notes[root] = "undriven"
+        return ("net", root, inversions % 2)
+    if driver is None:
+        if root in SHIFT_PORTS:
+            notes.setdefault("shift ports", set()).add(root)
+            return ("constant", 1 - inversions % 2)
+        notes[root] = "port"
+        return ("net", root, inversions % 2)
+    name = driver[0]
+    master, pins = netlist.instances[name]
+    base = cell_base(master)
+    if base in TIE_VALUES:
+        return invert(("constant", TIE_VALUES[base]), inversions)
+    if base not in CELL_FUNCTIONS:
+        sequential = master.startswith(("SDF", "DFF", "DLL", "DHL", "ICG"))
+        notes[root] = f"{name} {master}{'' if sequential else ', no function in the table'}"
+        return ("net", root, inversions % 2)
+    if depth == 0:
+        notes[root] = f"{name} {master}, past {MUX_DEPTH} cells"
+        return ("net", root, inversions % 2)
+    cell_pins, function = CELL_FUNCTIONS[base]
+    inputs = {pin: shift_value(netlist, pins.get(pin), notes, depth - 1) for pin in cell_pins}
+    return invert(combine(cell_pins, function, inputs), inversions)
+
+
+def scan_mux(netlist, name, label):
+    """Net a plain flop shifts from through a gate multiplexer on scan_en,
+    and the inversions on the way."""
+    master, pins = netlist.instances[name]
+    notes = {}
+    value = shift_value(netlist, pins.get("D"), notes)
+    if value[0] == "net" and "scan_en" in notes.get("shift ports", ()):
+        return value[1], value[2]
+    if value[0] == "constant":
+        detail = f"is constant {value[1]}"
+    elif value[0] == "net":
+        detail = f"follows {value[1]} with no scan_en in its cone"
+    else:
+        support = sorted(value[1])
+        detail = (f"depends on {len(support)} nets, such as "
+                  + ", ".join(f"{net} ({notes.get(net, '?')})" for net in support[:3]))
+    raise Fault(f"{label}: plain flop {name} ({master}) has no gate scan mux, its D in shift {detail}")
+
+
 def describe_driver(netlist, net):
     driver = netlist.drivers.get(net, "undriven")
     if driver == "undriven":
@@ -285,6 +423,12 @@ def walk_back(netlist, net, label, where):
                 inversions += 1
                 net = pins.get("SI")
                 where = f"scan input of {name}"
+            elif PLAIN_FLOP.match(master) and pin in ("QN", "Q"):
+                position = f"{label}, {len(elements)} elements from the output"
+                net, mux_inversions = scan_mux(netlist, name, position)
+                elements.append(("flop", name, pins.get("CLK")))
+                inversions += mux_inversions + (pin == "QN")
+                where = f"scan mux of {name}"
             elif LOCKUP.match(master) and pin == "Q":
                 elements.append(("lockup", name, pins.get("CLK")))
                 net = pins.get("D")
