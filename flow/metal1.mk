@@ -14,7 +14,7 @@ METAL1_JSON     := design_metal1.json
 METAL1_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL1_JSON)"))["files"]))')
 
 .PHONY: metal1-source metal1-synth metal1-stage metal1-wires metal1-timing metal1-bounds metal1-gds metal1-checks metal1-views \
-        metal1-views-commit metal1-picture metal1-pool-check metal1-pool-faults ci-metal1 metal1-signoff
+        metal1-views-commit metal1-picture metal1-pool-check metal1-pool-faults ci-metal1 metal1-signoff metal1-timer-compare
 
 # ----------------------------------------------------------------------
 # Patched copy
@@ -129,6 +129,23 @@ metal1-timing: $(METAL1_PNR_DIR)/6_final.odb flow/metal1_timing.tcl
 	PNR_DIR=$(METAL1_PNR_DIR) METAL1_FOUND=$(METAL1_FOUND) SDC_FILE=constraints/shift.sdc \
 	  $(PNR) flow/metal1_timing.tcl > $(METAL1_PNR_DIR)/reports/metal1_timing_shift.rpt 2>&1
 	grep -h "^figures\|^metal1 timing: constraints" $(METAL1_PNR_DIR)/reports/metal1_timing_*.rpt
+
+# The stage's timer with the stage's and sign-off's parasitics, under the
+# layout and the functional constraints. COMPARE_SPEF_SIGNOFF is sign-off's
+# SS file from a run on this layout (its folder parasitics/SS.spef).
+COMPARE_SPEF_SIGNOFF ?= $(CI_SIGNOFF)/metal1_function/parasitics/SS.spef
+COMPARE_ENDPOINTS    := registers.acknowledge_read_data[2]$$_DFFE_PP_/D registers.acknowledge_read_data[0]$$_DFFE_PP_/D
+
+metal1-timer-compare: $(METAL1_PNR_DIR)/6_final.odb flow/timer_compare.tcl
+	@test -f $(COMPARE_SPEF_SIGNOFF) || { echo "metal1-timer-compare: $(COMPARE_SPEF_SIGNOFF) is missing"; exit 1; }
+	@for sdc in constraints/flow_1536.sdc constraints/func_1536.sdc; do \
+	  for spef in $(METAL1_PNR_DIR)/6_final.spef $(COMPARE_SPEF_SIGNOFF); do \
+	    PNR_DIR=$(METAL1_PNR_DIR) SDC_FILE=$$sdc FUNC_SDC=constraints/func_1536.sdc COMPARE_SPEF=$$spef \
+	      COMPARE_ENDPOINTS='$(COMPARE_ENDPOINTS)' $(PNR) flow/timer_compare.tcl \
+	      > $(METAL1_PNR_DIR)/logs/timer_compare.log 2>&1 || { tail -n 20 $(METAL1_PNR_DIR)/logs/timer_compare.log; exit 1; }; \
+	    grep '^timer compare' $(METAL1_PNR_DIR)/logs/timer_compare.log; \
+	  done; \
+	done
 
 metal1-gds: $(METAL1_PNR_DIR)/6_final.gds
 
