@@ -14,7 +14,7 @@ METAL1_JSON     := design_metal1.json
 METAL1_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL1_JSON)"))["files"]))')
 
 .PHONY: metal1-source metal1-synth metal1-stage metal1-wires metal1-timing metal1-bounds metal1-gds metal1-checks metal1-views \
-        metal1-views-commit metal1-picture metal1-pool-check metal1-pool-faults ci-metal1 metal1-signoff metal1-timer-compare
+        metal1-views-commit metal1-picture metal1-pool-check metal1-pool-faults ci-metal1 metal1-signoff metal1-timer-compare metal1-masks
 
 # ----------------------------------------------------------------------
 # Patched copy
@@ -146,6 +146,15 @@ metal1-timer-compare: $(METAL1_PNR_DIR)/6_final.odb flow/timer_compare.tcl
 	    grep '^timer compare' $(METAL1_PNR_DIR)/logs/timer_compare.log; \
 	  done; \
 	done
+
+# The masks that the revision costs: every GDS layer whose shapes differ
+# from release 1.3's.
+metal1-masks: $(METAL1_PNR_DIR)/6_final.gds $(SPARES_PNR_DIR)/6_final.gds scripts/mask_diff.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/mask_diff.py -rd base=$(SPARES_PNR_DIR)/6_final.gds \
+	  -rd new=$(METAL1_PNR_DIR)/6_final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd out=$(METAL1_DIR)/mask_diff.txt > $(METAL1_PNR_DIR)/logs/mask_diff.log 2>&1 \
+	  || { tail -n 5 $(METAL1_PNR_DIR)/logs/mask_diff.log; exit 1; }
+	tail -n 1 $(METAL1_DIR)/mask_diff.txt
 
 metal1-gds: $(METAL1_PNR_DIR)/6_final.gds
 
