@@ -275,14 +275,19 @@ $(METAL1_FAULT)/6_final.v: $(METAL1_PNR_DIR)/6_final.odb
 	@! cmp -s $(METAL1_PNR_DIR)/6_final.v $@ || { echo "metal1 fault copy: the fault was not made"; rm -f $@; exit 1; }
 endif
 
+# The check reads a copy of the fault netlist that no rule makes, so that
+# the equivalence call, which names a NETLIST of its own, starts no stage.
 metal1-equiv-fault: $(METAL1_FAULT)/6_final.v $(METAL1_NETLIST)
-	@mkdir -p $(METAL1_FAULT)/synth
+	@mkdir -p $(METAL1_FAULT)/synth $(METAL1_FAULT)/netlist
 	cp -r $(METAL1_DIR)/synth/coltsfoot.v $(METAL1_DIR)/synth/stages $(METAL1_FAULT)/synth/
+	cp $(METAL1_FAULT)/6_final.v $(METAL1_FAULT)/netlist/6_final.v
 	@if $(MAKE) -s equiv NETLIST=$(METAL1_FAULT)/synth/coltsfoot.v RTL_FILES="$(METAL1_RTL)" \
-	     EQUIV_NETLIST=$(METAL1_FAULT)/6_final.v EQUIV_NAMES=$(METAL1_NAMES) > $(METAL1_FAULT)/equiv.log 2>&1; then \
+	     EQUIV_NETLIST=$(METAL1_FAULT)/netlist/6_final.v EQUIV_NAMES=$(METAL1_NAMES) > $(METAL1_FAULT)/equiv.log 2>&1; then \
 	  echo "metal1-equiv-fault: FAIL, the check passed on the fault copy"; exit 1; \
 	else \
-	  echo "metal1-equiv-fault: caught, $$(grep -o 'Verdict: [A-Z ]*([^)]*)' $(METAL1_FAULT)/synth/equiv/eqcheck.log)"; \
+	  verdict=$$(grep -o 'Verdict: [A-Z]* (exit [0-9])' $(METAL1_FAULT)/synth/equiv/eqcheck.log 2>/dev/null); \
+	  test -n "$$verdict" || { echo "metal1-equiv-fault: FAIL, the check did not run, see $(METAL1_FAULT)/equiv.log"; exit 1; }; \
+	  echo "metal1-equiv-fault: caught, $$verdict"; \
 	fi
 
 # ----------------------------------------------------------------------

@@ -75,9 +75,11 @@ SPARES_STAGE    = @start=$$(date +%s); \
 ifeq ($(GRADE),)
 ifneq ($(PNR_DIR),$(SPARES_PNR_DIR))
 
-# Release 1.2's layout by its own stages
+# Release 1.2's layout by its own stages. The call takes no variable
+# from the command line of the make that asks for it (an equivalence
+# call names NETLIST and RTL_FILES of its own), so MAKEFLAGS is emptied.
 $(SPARES_START).odb: $(ECO_SRC)/applied FORCE
-	$(MAKE) -s GRADE=1536 eco
+	MAKEFLAGS= $(MAKE) -s GRADE=1536 eco
 
 $(SPARES_PNR_DIR)/6_1_patched.md5: $(SPARES_START).odb FORCE
 	$(call stamp,flow/setup.tcl constraints/flow_1536.sdc constraints/func_1536.sdc constraints/func.sdc \
