@@ -327,8 +327,12 @@ interface specification is named.
        metal stage finds that bit's write-data driver and its 32 storage
        flip-flops in release 1.3's layout by query, joins with an AO22,
        and stops if either is missing.
-     - The metal stage's query log (``make metal1-stage``); equivalence
-       of the metal netlist with the patched RTL is still to run
+     - The metal stage's query log (``make metal1-stage``), equivalence
+       of the metal netlist with the patched RTL (``make metal1-equiv``:
+       EQUIVALENT in 29.7 s) and the bench's twelve runs on the metal
+       netlist (``make metal1-gate-bench``), which a copy whose join
+       takes the old data in place of the summary select fails
+       (``make metal1-gate-bench-fault``)
    * - 27
      - The chain end nearest the summary logic can be a ``pclk`` flip-flop
        at the left edge. Appending a ``clk`` flip-flop without a lockup
@@ -339,8 +343,10 @@ interface specification is named.
        drive ``scan_out`` through the restoring inverter, and time shift
        hold at FF on the new scan input.
      - The stage's chain choice (chain 1, ending on a ``clk`` flip-flop),
-       its shift timing report; the scan shift simulation of the 16
-       chains and sign-off hold in ``shift`` are still to run
+       its shift timing report, the scan shift simulation of the 16
+       chains at their new lengths (chain 1 at 1,045 flip-flops,
+       ``make metal1-checks``) and sign-off hold in ``shift`` (release
+       run R5)
    * - 28
      - The flag clocked from the sweep's FRAMING leaf gets no edge when
        the last hit of a pass is a replacement that the table completes
@@ -363,8 +369,7 @@ interface specification is named.
      - The bound counts every net whose set of pins changes, connections
        removed included.
      - ``make metal1-bounds`` (17 nets, 5 of them with pins removed) and
-       the ``frozen`` figures of a partial sign-off run (17 nets
-       rerouted); the release run is still to come
+       the ``frozen`` figures of the release run R5 (17 nets rerouted)
 
 2. Method
 =========

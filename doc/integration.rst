@@ -649,3 +649,49 @@ A modem top that takes release 1.3 changes the following.
   its Liberty and netlist are renewed with it, and its REVISION METAL
   field rises. The specification, section 12.2, gives the rules for the
   spare cells.
+
+14. Release 1.3.1, metal revision 1
+===================================
+
+Release 1.3.1 is metal revision 1 of release 1.3: the same base layers,
+cells and places, with M1 to M7 and V1 to V6 changed (``make
+metal1-masks``). Its abstract equals release 1.0's file byte for byte
+(sign-off's ``rebuilt`` check in R5), so a top placed for release 1.3
+takes release 1.3.1 in the same place with the same pins, corridors,
+straps, obstructions and bumps, and the base masks of a part are release
+1.3's.
+
+======= ========= ============= ================================ =====================================
+release commit    ``clk``       function                         views
+======= ========= ============= ================================ =====================================
+1.3.1   see       1,536 MHz     release 1.3 with EVICTED         ``views/coltsfoot.lef``,
+        README                  (interface, sections 1.3, 3.7)   ``views/release_1_3_1/``
+======= ========= ============= ================================ =====================================
+
+A modem top that takes release 1.3.1 changes the following.
+
+- Report stream: bit 60 of the summary beat is EVICTED, 1 when at least
+  one hit of the occasion that the beat closes replaced a table entry,
+  and 0 otherwise and on the reset beat. In releases 1.0 to 1.3 the bit
+  is 0 in summary beats. Hit beats and IRQ_STATUS's EVICT are unchanged.
+- Register: REVISION at 0x0020 reads 0x0000_1301 (BASE 0x13, METAL 1),
+  so driver software reads EVICTED only where METAL is 1 or more.
+- Liberty: ``views/release_1_3_1/coltsfoot_ss.lib`` and
+  ``coltsfoot_ff.lib``. The netlist, parasitics, GDS and both modes'
+  SDC are rebuilt in ``build/metal1/pnr/views/`` by ``make
+  metal1-views``. No port path changed.
+- Scan: chain 1 is one flip-flop longer (1,045); the other 15 chains keep
+  their lengths, and ``scan_out[1]`` keeps its polarity.
+- Power and timing, from the release run R5 and release 1.3's R4:
+
+  ================================================ ============ ============== ===========
+  figure                                           release 1.3  release 1.3.1  source
+  ================================================ ============ ============== ===========
+  block power at TT, workload                      109.64 mW    109.64 mW      R4; R5
+  setup slack, ``func``, SS                        +1.537 ps    +1.557 ps      R4; R5
+  hold slack, FF                                   +10.628 ps   +10.628 ps     R4; R5
+  ================================================ ============ ============== ===========
+
+- Spares: six of the pool's 1,919 logic spares are used (group 30 and
+  the AO22 of group 05); 1,913 and all 101 tie cells are left for later
+  metal revisions.

@@ -8,13 +8,15 @@ AXI4-Stream. It is closed as one flat ASAP7 hard macro, `coltsfoot`, at
 1,474.56 MHz (678.168 ps at SS, 0.63 V, 100 C), and in a second grade at
 1,536 MHz (651.042 ps), with 15 correlation lanes and 16 SRAM macros.
 
-Release 1.3.1, metal revision 1 of base release 1.3, is in work and not
-released: it adds EVICTED in summary bit 60 and raises REVISION to
-0x0000_1301, made from release 1.3's spare cells and tie cells in metal
-only (`make metal1-stage`, `signoff/coltsfoot_metal1.toml`). Its RTL,
-model and testbench patches, its cases and its metal stage are in, and
-the stage keeps every start wire (runs/runs.rst, section 30); its whole
-sign-off run, views and record are still to come.
+Release 1.3.1, metal revision 1 of base release 1.3, adds EVICTED in
+summary bit 60 and raises REVISION to 0x0000_1301, made from release
+1.3's spare cells and tie cells in metal only (`make metal1-stage`,
+`signoff/coltsfoot_metal1.toml`). It is **not signed off**: its release
+run R5 passed 29 checks, `frozen`, `lock` and `rebuilt` among them, and
+failed `goals` on two items open in `signoff/pending` with a 'tool:'
+reason (sign-off counts the METAL bit 0 tie swap as one cell added and
+one removed) and `record` for want of a recorded row. Its section below
+gives the change, the masks it costs and its figures.
 
 Release 1.3 (commit 95ca052) is release 1.2 with a pool of 2,020
 spare cells in 101 groups and the read-only REVISION register at 0x0020
@@ -89,6 +91,61 @@ The SRAM timing and power views are typical-only abstracts, so every
 figure that rests on them (paths into and out of the macros, power and IR
 drop) is an estimate. Flat timing across a hierarchy does not apply: the
 block is one flat level.
+
+## Release 1.3.1
+
+Release 1.3.1 is metal revision 1 of release 1.3 (specification,
+section 13; interface specification, sections 1.3 and 3.7). Summary bit
+60, EVICTED, is 1 when at least one hit of the occasion that the beat
+closes replaced a table entry, and 0 otherwise and on the reset beat; it
+is sampled when the summary is written into the report buffer. REVISION
+reads 0x0000_1301. The change is made on a copy of release 1.3's routed
+layout P9 from six spare cells of the pool (a DFFHQNx1, OAI21, NOR2,
+AO22 and INV of group 30 and the AO22 of group 05) and METAL bit 0's
+tie-high cell, with no cell added, removed, moved or resized: the flag
+flip-flop takes a leaf of the register file's clock gate, joins scan
+chain 1 through a gate-built scan multiplexer, and bit 60's write data
+gains an AO22 among its loads. 17 nets change their pins; they are
+routed with every other net held, so that every start wire stays
+(`make metal1-wires`). `make metal1-TARGET` runs the release's steps
+(`flow/metal1.mk`); the layout is M2 (`runs/runs.rst`, sections 30 and
+31; `runs/release_1_3_1.rst`).
+
+| item | value |
+|---|---|
+| release | 1.3.1, not signed off |
+| commit | 454bfb8 for R5 (later commits add checks and records) |
+| layout | M2, the metal stage on P9, rebuilt byte for byte on a clean clone in R5 (routed DEF MD5 c5c14954135b) |
+| verdict | R5, `make metal1-signoff SIGNOFF_ARGS="--release -j 6"` on a clean clone beside the lock: SIGNOFF FAIL, 29 passed (`frozen` 8 of 8, `lock`, `rebuilt` 3 of 3 among them), 3 not applicable; `goals` failed on cells added 1 and removed 1 (open: 'tool:'), `record` had no row yet |
+| frozen | base layers, ports, pins, pin order, outline, placement and clock tree kept (the flag flip-flop under `except`); 17 nets rerouted (bound 17, `make metal1-bounds`), 0 moved, 0 resized; sign-off counts the tie swap as 1 added and 1 removed (open, see below) |
+| masks changed | M1 to M7 and V1 to V6, 13 of 43 GDS layers; every base layer, V0, V7, M8 and M9 the same (`make metal1-masks`) |
+| spares used | group 30: dff_0, oai21_0, nor2_0, ao22_0, inv_0; group 05: ao22_0. Left: 1,913 of 1,919 logic spares and all 101 tie cells (`make metal1-pool-check`) |
+| equivalence | metal netlist EQUIVALENT to the patched RTL in 29.7 s, with the spare flip-flop named as the RTL register in the checker's copy (`make metal1-equiv`); sign-off `equiv` 6 of 6 (R5) |
+| own checks | all passed on M2 (`make metal1-checks`, `runs/runs.rst`, section 31) |
+
+| target | specification | release 1.3.1 (M2) | release 1.3 (P9) | run |
+|---|---|---|---|---|
+| core clock, SS, 5% OCV, 20 ps | 651.042 ps, setup slack >= 0 in func | +1.557 ps at SS (REVISION field gate on response bit 0) | +1.537 ps | R5; R4 |
+| hold, FF | >= 0 | +10.628 ps | +10.628 ps | R5; R4 |
+| new paths (stage timer) | setup and hold >= 0 | into the flag +185.3 / +31.3 ps, bit-60 join +39.6 / +62.5 ps, from the flag +161.2 ps, the leaf's 45 other data pins hold >= +14.7 ps | -- | `make metal1-timing` |
+| scan | 16 chains, all shifting | 16 chains of 1,043 to 1,045 (chain 1 one longer), all shift; flag's scan input hold at FF +31.3 ps (stage) | 1,043 to 1,044 | `make metal1-checks`, `make metal1-timing` |
+| clock gating | as release 1.3 | 790 gates; 98.67% of flip-flops gated (the flag is gated) | 98.7% | `scripts/count_cells.py` |
+| SLVT share | at most 25% | 12.95% (11,059 cells) | 12.9% | `scripts/count_cells.py` |
+| power at TT, workload | reported | 109.64 mW | 109.64 mW | R5; R4 |
+| accumulator and window loops | setup > 0 at SS | +33.0, +46.5 ps | +33.0, +46.5 ps | `make metal1-checks` |
+| port groups at SS | shares of section 11.1 | +29.9, +88.8, +50.2, +54.8 ps | +29.9, +88.8, +51.1, +54.8 ps | `make metal1-checks` |
+| REVISION | 0x0000_1301 | bench run `revision` on RTL and on the metal netlist | 0x0000_1300 | R5 bench; `make metal1-gate-bench` |
+| EVICTED | bit 60 as above | bench run `evicted` (five scenarios) on RTL and on the metal netlist | -- | R5 bench; `make metal1-gate-bench` |
+| placed cells | reported | 85,403 | 85,403 | M2, P9 |
+
+The views of release 1.3.1 are built by `make metal1-views` from its own
+database (SS and FF Liberty, netlist, SPEF, GDS, SDC of both modes, in
+`build/metal1/pnr/views/`), each corner in a session of its own; the
+Liberty is committed in `views/release_1_3_1/`, and the LEF equals
+`views/coltsfoot.lef`. [doc/integration.rst](doc/integration.rst),
+section 14, says what the modem top changes to take release 1.3.1.
+
+![Layout M2, release 1.3.1, used spares in red](runs/layout_1_3_1.png)
 
 ## Release 1.3
 
@@ -268,25 +325,42 @@ what the modem top must provide and what it gets.
 
 ## Open items and weaknesses
 
-- Release 1.3.1 is not signed off. Only partial sign-off runs (frozen,
-  routing, slack; design and bench) have run on it. Its whole and release
-  runs, a passing equivalence of its metal netlist and its CI step, its views in
-  `views/release_1_3_1`, its scan shift simulation at the new chain
-  length, its own checks and its CI steps are still to come, and `make
-  signoff` does not yet include it.
-- Equivalence of release 1.3.1's metal netlist with its patched RTL
-  ended INCONCLUSIVE (exit 2) after 908 s, with 7,740 registers left
-  without a partner (runs/runs.rst, section 30). It is a miss, not a
-  pass, and its cause is not traced yet.
+- Release 1.3.1 is not signed off. Its release run R5 (clean clone of
+  454bfb8) failed `goals` on the two open 'tool:' items below and
+  `record`, which needs a recorded row in `runs/signoff.csv` first; a
+  `--record` run and a second release run are given in
+  `runs/release_1_3_1.rst` where they ran. `make signoff` with all five
+  configurations has not run at one commit: S1 (95ca052) stands for
+  releases 1.0 to 1.3, and R5 for release 1.3.1.
 - Release 1.3.1's `frozen` figures count one cell added and one removed
   for the METAL bit 0 tie swap, as the trial's did (runs/runs.rst,
-  section 28), so its goals of 0 cells added and removed are expected to
-  fail in the `goals` check although no cell changes (`base_layers`
-  passes). They failed so in a partial run and are open in
-  `signoff/pending` with a 'tool:' reason; `make metal1-wires` stands in.
+  section 28), so its goals of 0 cells added and removed fail although
+  no cell changes (`base_layers` passes). sign-off's comparison netlists
+  leave out a cell without connections (R4 counted 2,039 cells added for
+  2,043 placed, four fewer, as many as the unconnected tie-high cells).
+  The items are open in `signoff/pending` with a 'tool:' reason, tried
+  again with sign-off 1.6d in R5; `make metal1-wires` stands in (every
+  component keeps its name, master, place and orientation).
+- Equivalence of release 1.3.1's metal netlist passes only with the spare
+  flip-flop named as the RTL register in the checker's copy
+  (`tools/equiv_names.py`); without the map the checker ended
+  INCONCLUSIVE after 908 s. A fault copy whose EVICTED never shows ended
+  INCONCLUSIVE after 861 s, not NOT EQUIVALENT: the check does not pass
+  on it, but gives no counterexample. The bench on the metal netlist
+  fails that copy in 19 s.
 - The stage's timer reads release 1.3.1 at -7.3 ps setup where sign-off
-  reads +1.56 ps, as release 1.3 read -7.0 against +1.5 ps. What the two
-  timers do differently has not been traced yet.
+  reads +1.557 ps. With sign-off's parasitics the stage's timer reads the
+  same paths +0.2 and +1.5 ps (`make metal1-timer-compare`): 7.5 ps come
+  from the parasitics; 3.9 ps on response bit 2 between the two timers
+  with the same parasitics are not traced. The gate trusts sign-off's
+  figure.
+- The scan tracers accept a plain flip-flop whose D reduces, with
+  `scan_en` high, to exactly one chain net over a small table of cell
+  functions; cells outside the table stay unknown and pass only where a
+  constant masks them, correlated inputs are refused, and only the
+  freed-hold-term fault was tried.
+- The pool check does not compare a used cell's place with release 1.3;
+  `frozen` does.
 - The flag of release 1.3.1 clears one cycle after the summary that
   samples it is written (at `occasion_done`, which the register file's
   gate holds). This equals a clear at the write only because no
@@ -296,7 +370,7 @@ what the modem top must provide and what it gets.
 - The flag's chain (chain 1) ends under another clock gate than the
   flag's, since no chain under the register file's gate ends within
   40 um; shift hold at FF on the new scan input reads +31.3 ps at the
-  stage's timer.
+  stage's timer, and sign-off's hold in `shift` passed in R5.
 - With twelve runs, release 1.3.1's bench took 36.2 s against the 40 s
   limit, and 37.1 s in one earlier pass on a loaded machine.
 
@@ -423,12 +497,15 @@ RTL, and then release 1.3: the ECO stage on the grade's routed layout
 with its router gate, the `lock`, `design`, `bench` and `slack` checks
 of `signoff/coltsfoot_spares.toml`, the pool check and its four broken
 copies (`make spare-pool-faults`), and equivalence of the ECO netlist
-with its patched RTL. Releases 1.0 and 1.1 run in one half of `make -j
-2`, releases 1.2 and 1.3 in the other, and the last line counts the
-steps that ran. On a clean clone of 85ec859 with an empty HOME it ended
-"12 steps passed" in 1,756 s (29 min), with release 1.3.1's metal stage,
-a partial sign-off run and its equivalence running beside it. CI does not
-run release 1.3.1 yet.
+with its patched RTL, and then release 1.3.1: the metal stage on release
+1.3's layout with its router gate and the comparison of every start net
+(`make metal1-wires`), the `lock`, `design`, `bench`, `frozen` and
+`slack` checks of `signoff/coltsfoot_metal1.toml`, the pool check with
+the used list and its fault copies, the `evicted` and `revision` bench
+runs on the metal netlist and on a fault copy that must fail, and
+equivalence of the metal netlist with its patched RTL. Releases 1.0 and
+1.1 run in one half of `make -j 2`, releases 1.2, 1.3 and 1.3.1 in the
+other, and the last line counts the steps that ran. CI_RESULT
 
 Other targets:
 
@@ -438,10 +515,15 @@ Other targets:
 | `make place`, `make cts`, `make route`, `make finish`, `make eco` | one database a stage in `build/pnr/` |
 | `make gds`, `make picture` | GDS and layout picture |
 | `make views`, `make views-commit` | hand-off views in `build/pnr/views/`, and the committed LEF and Liberty renewed from them |
-| `make signoff` | GDS and views, a whole `signoff run signoff/coltsfoot.toml` (options in `SIGNOFF_ARGS`), the project's own checks, then the same for release 1.1 (`make eco-signoff`), release 1.2 (`make g1536-signoff`) and release 1.3 (`make spares-signoff`) |
+| `make signoff` | GDS and views, a whole `signoff run signoff/coltsfoot.toml` (options in `SIGNOFF_ARGS`), the project's own checks, then the same for release 1.1 (`make eco-signoff`), release 1.2 (`make g1536-signoff`), release 1.3 (`make spares-signoff`) and release 1.3.1 (`make metal1-signoff`) |
 | `make spares-source`, `make spares-synth`, `make spares-stage`, `make spares-bounds` | release 1.3's patched copy and its synthesis, the ECO on release 1.2's routed layout in `build/spares/pnr/`, and the change bounds from the patch's gate count and the pool's plan |
 | `make spares-gds`, `make spares-views`, `make spares-views-commit`, `make spares-picture` | release 1.3's GDS, views, committed Liberty and layout picture |
 | `make spares-checks`, `make spare-pool-check`, `make ci-spares`, `make spares-trial` | the own checks and the pool check on release 1.3's layout, its CI steps, and the metal-only trial in `build/trial/` |
+| `make metal1-source`, `make metal1-synth`, `make metal1-stage`, `make metal1-bounds`, `make metal1-cases` | release 1.3.1's patched copy, its synthesis (the equivalence reference), the metal stage on release 1.3's layout in `build/metal1/pnr/`, the generated goals and the cases |
+| `make metal1-gds`, `make metal1-views`, `make metal1-views-commit`, `make metal1-picture`, `make metal1-masks` | release 1.3.1's GDS, views, committed Liberty, layout picture, and the GDS layers that differ from release 1.3 |
+| `make metal1-wires`, `make metal1-timing`, `make metal1-timer-compare` | every start net and component against release 1.3; the new paths at the stage's timer; the stage's timer with sign-off's parasitics |
+| `make metal1-checks`, `make metal1-pool-check`, `make metal1-gate-bench`, `make metal1-equiv`, `make ci-metal1` | the own checks on release 1.3.1's layout, the pool check with the used list, the bench on the metal netlist, equivalence, and its CI steps; each has a fault target (`-faults`, `-fault`) |
+| `make gate-bench` | the bench's runs on a routed netlist, zero-delay |
 | `make g1536-TARGET` | any target on the 1,536 MHz grade (release 1.2) in `build/g1536/`: `g1536-synth`, `g1536-eco`, `g1536-gds`, `g1536-views`, `g1536-views-commit`, `g1536-own-checks`, `g1536-signoff`, `g1536-ci-grade` |
 | `make port-report` | worst setup slack of each `clk` port group at SS, with the delay inside the block |
 | `make eco-source`, `make eco-synth`, `make eco-bounds` | release 1.1's patched copy, its synthesis, and the ECO's change bounds from the patch's gate count |
