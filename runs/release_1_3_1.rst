@@ -1,0 +1,81 @@
+..
+   ----------------------------------------------------------------------
+   release_1_3_1.rst  Release runs of Coltsfoot-CLI 1.3.1, metal revision 1
+   ----------------------------------------------------------------------
+
+====================================
+Release 1.3.1 runs R5, W11 and R6 (M2)
+====================================
+
+Release 1.3.1 is metal revision 1 of release 1.3: EVICTED in summary bit
+60 and REVISION 0x0000_1301, made from six spare cells and METAL bit 0's
+tie-high cell on a copy of release 1.3's layout P9 (layout M2,
+``runs/runs.rst``, sections 30 and 31). It is not signed off.
+
+The runs that judged it are listed below.
+
+===== ========= ================================================================ ====================================
+run   commit    command                                                          result
+===== ========= ================================================================ ====================================
+R5    454bfb8   ``make metal1-signoff SIGNOFF_ARGS="--release -j 6"`` on a       SIGNOFF FAIL, 29 passed; ``goals``
+                clean clone beside the lock (6,093 s with the builds)            failed on the two open 'tool:'
+                                                                                 items, ``record`` had no row
+W11   454bfb8   ``signoff run signoff/coltsfoot_metal1.toml --record -j 6`` in   W11_RESULT
+                R5's clone, on R5's builds
+CI    2b2e5fe   ``bash .ci/run`` on a clean clone, empty HOME                    exit 0, 13 steps passed, 2,956 s
+R6    R6_COMMIT ``make metal1-signoff SIGNOFF_ARGS="--release -j 6"`` on a       R6_RESULT
+                clone beside the lock
+===== ========= ================================================================ ====================================
+
+1. Verdicts of R5
+=================
+
+R5 built G3, P9 and M2 from committed files (M2's routed DEF equals the
+work tree's byte for byte, MD5 c5c14954135b) and ran ``signoff run
+signoff/coltsfoot_metal1.toml --release``. ``frozen``, ``lock`` and
+``rebuilt`` passed: ``frozen`` found base layers, ports, pins, pin order,
+outline, placement and clock tree unchanged from P9, with the flag
+flip-flop under ``except``; ``rebuilt`` found the abstract equal to
+release 1.0's file and both Liberty files equal to
+``views/release_1_3_1/``. ``goals`` failed on cells added 1 and cells
+removed 1, open in ``signoff/pending`` with a 'tool:' reason (the METAL
+bit 0 tie swap; ``runs/runs.rst``, section 30), and ``record`` stopped
+because ``runs/signoff.csv`` had no row for ``coltsfoot_metal1``. With
+``--release`` an open item fails, so release 1.3.1 cannot end SIGNOFF
+PASS while the tie swap is counted so. The verdict lines are in
+``runs/runs.rst``, section 31.
+
+The own checks that ``make metal1-signoff`` runs after sign-off stopped
+in R5's clone at the floorplan check, whose chain tracer could not yet
+pass the gate-built scan multiplexer; with the tracer of 54218f2 they all
+passed in the work tree (``runs/runs.rst``, section 31).
+
+2. Spares used and masks
+========================
+
+============ ===== ====================== =================================================
+cell         group master                 role
+============ ===== ====================== =================================================
+dff_0        30    DFFHQNx1_ASAP7_75t_L   the flag, on a leaf of the register file's gate
+oai21_0      30    OAI21x1_ASAP7_75t_L    next state: set by a replacement, held until
+                                          ``occasion_done``
+nor2_0       30    NOR2x1_ASAP7_75t_L     hold term: 0 in reset and in shift
+ao22_0       30    AO22x1_ASAP7_75t_L     D: next state and hold, or the scan input
+inv_0        30    INVx1_ASAP7_75t_L      the flag's true value, to bit 60 and ``scan_out[1]``
+ao22_0       05    AO22x1_ASAP7_75t_L     bit 60's write data: old data, or the flag in
+                                          summary beats
+============ ===== ====================== =================================================
+
+Left in the pool: 1,913 of 1,919 logic spares (201 of 202 flip-flops,
+302 NOR2, 201 OAI21, 200 AO22, 201 INV, and every NAND2, AOI21, XOR2 and
+BUF) and all 101 tie cells (``make metal1-pool-check``).
+
+Masks that the revision costs (``make metal1-masks``): M1, V1, M2, V2,
+M3, V3, M4, V4, M5, V5, M6, V6 and M7 (13 of the 43 GDS layers). Every
+layer below M1 (active, gate, local interconnect, V0, the threshold
+layers and the rest), V7, M8 and M9 equal release 1.3's.
+
+3. Figures against release 1.3
+==============================
+
+FIGURES_TABLE

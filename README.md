@@ -505,7 +505,16 @@ the used list and its fault copies, the `evicted` and `revision` bench
 runs on the metal netlist and on a fault copy that must fail, and
 equivalence of the metal netlist with its patched RTL. Releases 1.0 and
 1.1 run in one half of `make -j 2`, releases 1.2, 1.3 and 1.3.1 in the
-other, and the last line counts the steps that ran. CI_RESULT
+other, and the last line counts the steps that ran. On a clean clone
+of 2b2e5fe with an empty HOME it ended "13 steps passed" in 2,956 s
+(49 min), over the 30-minute aim, while a whole sign-off run and a
+layout build ran beside it. The half with releases 1.2 to 1.3.1 set the
+time: release 1.2 took 8 min, release 1.3 13 min and release 1.3.1
+28 min, of which the open router's step of the metal stage took 18 min
+(11 min on a quiet machine), the partial sign-off run 5 min, and the
+pool, bench and equivalence steps 2 min; the other half ended after
+32 min. The metal stage needs release 1.3's layout, so it cannot start
+earlier in that half.
 
 Other targets:
 
