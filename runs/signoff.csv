@@ -61,6 +61,27 @@ coltsfoot_eco,sweep_cycles_per_comb,62
 coltsfoot_eco,synth_cells,72225
 coltsfoot_eco,timed_endpoints,87561
 coltsfoot_eco,wire_length_um,495552
+coltsfoot_metal1,bench_cycles_per_comb,28862
+coltsfoot_metal1,bench_evict_coincidence_hits,3
+coltsfoot_metal1,bench_lanes,15
+coltsfoot_metal1,bench_passes_per_comb,2
+coltsfoot_metal1,bench_w1c_coincidence_hits,3
+coltsfoot_metal1,cell_area_um2,13717.3
+coltsfoot_metal1,core_area_um2,40954.6
+coltsfoot_metal1,die_area_um2,41887.8
+coltsfoot_metal1,excepted_endpoints,312
+coltsfoot_metal1,exceptions,28
+coltsfoot_metal1,hold_slack_ns,0.010628
+coltsfoot_metal1,max_delays_ns,21.3932
+coltsfoot_metal1,pass_capacity,30
+coltsfoot_metal1,pass_spare,15
+coltsfoot_metal1,period_ns,0.651042
+coltsfoot_metal1,power_mw,109.642
+coltsfoot_metal1,setup_slack_ns,0.001557
+coltsfoot_metal1,sweep_cycles_per_comb,62
+coltsfoot_metal1,synth_cells,73018
+coltsfoot_metal1,timed_endpoints,87563
+coltsfoot_metal1,wire_length_um,482045
 coltsfoot_spares,bench_cycles_per_comb,28862
 coltsfoot_spares,bench_evict_coincidence_hits,3
 coltsfoot_spares,bench_lanes,15
