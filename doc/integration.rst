@@ -682,7 +682,8 @@ A modem top that takes release 1.3.1 changes the following.
   metal1-views``. No port path changed.
 - Scan: chain 1 is one flip-flop longer (1,045); the other 15 chains keep
   their lengths, and ``scan_out[1]`` keeps its polarity.
-- Power and timing, from the release run R5 and release 1.3's R4:
+- Power and timing, from release 1.3.1's runs R5 and W11 and release
+  1.3's R4:
 
   ================================================ ============ ============== ===========
   figure                                           release 1.3  release 1.3.1  source
@@ -690,6 +691,8 @@ A modem top that takes release 1.3.1 changes the following.
   block power at TT, workload                      109.64 mW    109.64 mW      R4; R5
   setup slack, ``func``, SS                        +1.537 ps    +1.557 ps      R4; R5
   hold slack, FF                                   +10.628 ps   +10.628 ps     R4; R5
+  of which leakage                                 2.268 mW     2.268 mW       R4; W11
+  block's drop, bumps to cells, worst rail         1.636%       1.636%         R4; W11
   ================================================ ============ ============== ===========
 
 - Spares: six of the pool's 1,919 logic spares are used (group 30 and

@@ -20,7 +20,10 @@ run   commit    command                                                         
 R5    454bfb8   ``make metal1-signoff SIGNOFF_ARGS="--release -j 6"`` on a       SIGNOFF FAIL, 29 passed; ``goals``
                 clean clone beside the lock (6,093 s with the builds)            failed on the two open 'tool:'
                                                                                  items, ``record`` had no row
-W11   454bfb8   ``signoff run signoff/coltsfoot_metal1.toml --record -j 6`` in   W11_RESULT
+W11   454bfb8   ``signoff run signoff/coltsfoot_metal1.toml --record -j 6`` in   SIGNOFF OPEN, 29 passed, ``goals``
+                                                                                 open on the two 'tool:' items,
+                                                                                 ``record`` wrote 21 figures
+                                                                                 (4,828 s)
                 R5's clone, on R5's builds
 CI    2b2e5fe   ``bash .ci/run`` on a clean clone, empty HOME                    exit 0, 13 steps passed, 2,956 s
 R6    R6_COMMIT ``make metal1-signoff SIGNOFF_ARGS="--release -j 6"`` on a       R6_RESULT
@@ -78,4 +81,41 @@ layers and the rest), V7, M8 and M9 equal release 1.3's.
 3. Figures against release 1.3
 ==============================
 
-FIGURES_TABLE
+The figures below are W11's (M2) against release 1.3's (W10 and R4, P9).
+R5's equal W11's where both measured them.
+
+=================================== ================ ================
+figure                              release 1.3, P9  release 1.3.1, M2
+=================================== ================ ================
+setup, ``func``, SS                 +1.537 ps        +1.557 ps
+setup, ``func``, TT and FF          +120.3, +162.8   +120.3, +163.1
+hold, ``func``, SS and FF           +28.6, +10.6 ps  +28.6, +10.6 ps
+setup, ``shift``, SS                +4.27 ns         +4.27 ns
+power at TT, workload               109.64 mW        109.64 mW
+leakage at TT                       2.268 mW         2.268 mW
+IR drop, worst rail                 1.636%           1.636% (11.5 mV)
+placed cells                        85,403           85,403
+cells added, removed, moved         2,039, 0, 0      1, 1, 0 (the tie
+                                                     swap, open)
+nets rerouted                       148              17 (bound 17)
+wire length                         --               482,045 um
+synthesized cells                   70,286           73,018
+coverage, lines and branches        99.8%, 99.6%     99.8%, 99.6%
+mutants (control)                   93.3% (90%)      93.3% (90%)
+router and DRC violations           0, 0             0, 0
+scan chains                         1,043 to 1,044   1,043 to 1,045
+=================================== ================ ================
+
+The synthesized count is release 1.3.1's own synthesis of its patched
+RTL, the equivalence reference; the layout keeps P9's cells. Mutant
+survivors are 3, 4, 91 and 102, as in release 1.3.
+
+4. What is open
+===============
+
+- ``goals``: cells added 1 and cells removed 1 for the METAL bit 0 tie
+  swap, open with a 'tool:' reason; with ``--release`` an open item
+  fails, so release 1.3.1 is not signed off.
+- ``make signoff`` with all five configurations has not run at one
+  commit; S1 (95ca052) signed off releases 1.0 to 1.3, and R5, W11 and
+  R6 judge release 1.3.1.

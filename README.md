@@ -131,7 +131,11 @@ routed with every other net held, so that every start wire stays
 | scan | 16 chains, all shifting | 16 chains of 1,043 to 1,045 (chain 1 one longer), all shift; flag's scan input hold at FF +31.3 ps (stage) | 1,043 to 1,044 | `make metal1-checks`, `make metal1-timing` |
 | clock gating | as release 1.3 | 790 gates; 98.67% of flip-flops gated (the flag is gated) | 98.7% | `scripts/count_cells.py` |
 | SLVT share | at most 25% | 12.95% (11,059 cells) | 12.9% | `scripts/count_cells.py` |
-| power at TT, workload | reported | 109.64 mW | 109.64 mW | R5; R4 |
+| setup at TT and FF; shift setup at SS | reported | +120.3, +163.1 ps; +4.27 ns | +120.3, +162.8 ps; +4.27 ns | W11; W10 |
+| hold at SS | >= 0 | +28.6 ps (func and shift) | +28.6 ps | W11; W10 |
+| power at TT, workload | reported | 109.64 mW, leakage 2.268 mW | 109.64 mW, 2.268 mW | R5, W11; R4 |
+| static IR drop | at most 3% per rail | 1.636% (11.5 mV) | 1.636% | W11; R4 |
+| coverage and mutants | as release 1.3 | lines 99.8%, branches 99.6%; mutants 93.3% (control 90%), survivors 3, 4, 91, 102 | the same | W11; W10 |
 | accumulator and window loops | setup > 0 at SS | +33.0, +46.5 ps | +33.0, +46.5 ps | `make metal1-checks` |
 | port groups at SS | shares of section 11.1 | +29.9, +88.8, +50.2, +54.8 ps | +29.9, +88.8, +51.1, +54.8 ps | `make metal1-checks` |
 | REVISION | 0x0000_1301 | bench run `revision` on RTL and on the metal netlist | 0x0000_1300 | R5 bench; `make metal1-gate-bench` |
