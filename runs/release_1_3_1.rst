@@ -26,6 +26,7 @@ W11   454bfb8   ``signoff run signoff/coltsfoot_metal1.toml --record -j 6`` in  
                                                                                  (4,828 s)
                 R5's clone, on R5's builds
 CI    2b2e5fe   ``bash .ci/run`` on a clean clone, empty HOME                    exit 0, 13 steps passed, 2,956 s
+CI    c76a1f9   the same                                                         exit 0, 13 steps passed, 2,776 s
 R6    R6_COMMIT ``make metal1-signoff SIGNOFF_ARGS="--release -j 6"`` on a       R6_RESULT
                 clone beside the lock
 ===== ========= ================================================================ ====================================

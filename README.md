@@ -15,7 +15,8 @@ summary bit 60 and raises REVISION to 0x0000_1301, made from release
 run R5 passed 29 checks, `frozen`, `lock` and `rebuilt` among them, and
 failed `goals` on two items open in `signoff/pending` with a 'tool:'
 reason (sign-off counts the METAL bit 0 tie swap as one cell added and
-one removed) and `record` for want of a recorded row. Its section below
+one removed) and `record` for want of a recorded row; the `--record` run
+W11 wrote that row and ended SIGNOFF OPEN on the same two items. Its section below
 gives the change, the masks it costs and its figures.
 
 Release 1.3 (commit 95ca052) is release 1.2 with a pool of 2,020
@@ -114,7 +115,7 @@ routed with every other net held, so that every start wire stays
 | item | value |
 |---|---|
 | release | 1.3.1, not signed off |
-| commit | 454bfb8 for R5 (later commits add checks and records) |
+| commit | 454bfb8 for R5 and W11, d5fcdb0 for R6 (between them: checks, records and the recorded row; no layout script changed) |
 | layout | M2, the metal stage on P9, rebuilt byte for byte on a clean clone in R5 (routed DEF MD5 c5c14954135b) |
 | verdict | R5, `make metal1-signoff SIGNOFF_ARGS="--release -j 6"` on a clean clone beside the lock: SIGNOFF FAIL, 29 passed (`frozen` 8 of 8, `lock`, `rebuilt` 3 of 3 among them), 3 not applicable; `goals` failed on cells added 1 and removed 1 (open: 'tool:'), `record` had no row yet |
 | frozen | base layers, ports, pins, pin order, outline, placement and clock tree kept (the flag flip-flop under `except`); 17 nets rerouted (bound 17, `make metal1-bounds`), 0 moved, 0 resized; sign-off counts the tie swap as 1 added and 1 removed (open, see below) |
@@ -512,7 +513,8 @@ equivalence of the metal netlist with its patched RTL. Releases 1.0 and
 other, and the last line counts the steps that ran. On a clean clone
 of 2b2e5fe with an empty HOME it ended "13 steps passed" in 2,956 s
 (49 min), over the 30-minute aim, while a whole sign-off run and a
-layout build ran beside it. The half with releases 1.2 to 1.3.1 set the
+layout build ran beside it; on c76a1f9, beside a whole sign-off run, in
+2,776 s (46 min). The half with releases 1.2 to 1.3.1 set the
 time: release 1.2 took 8 min, release 1.3 13 min and release 1.3.1
 28 min, of which the open router's step of the metal stage took 18 min
 (11 min on a quiet machine), the partial sign-off run 5 min, and the
