@@ -27,8 +27,10 @@ W11   454bfb8   ``signoff run signoff/coltsfoot_metal1.toml --record -j 6`` in  
                 R5's clone, on R5's builds
 CI    2b2e5fe   ``bash .ci/run`` on a clean clone, empty HOME                    exit 0, 13 steps passed, 2,956 s
 CI    c76a1f9   the same                                                         exit 0, 13 steps passed, 2,776 s
-R6    R6_COMMIT ``make metal1-signoff SIGNOFF_ARGS="--release -j 6"`` on a       R6_RESULT
-                clone beside the lock
+R6    d5fcdb0   ``make metal1-signoff SIGNOFF_ARGS="--release -j 6"`` on a       SIGNOFF FAIL, 30 passed; ``goals``
+                clone beside the lock, made at 5f6f559 for its builds and        failed on the two open 'tool:'
+                fast-forwarded to d5fcdb0 (the recorded row) before the run      items; ``record`` 23 of 23
+                (4,906 s)
 ===== ========= ================================================================ ====================================
 
 1. Verdicts of R5
@@ -53,6 +55,29 @@ The own checks that ``make metal1-signoff`` runs after sign-off stopped
 in R5's clone at the floorplan check, whose chain tracer could not yet
 pass the gate-built scan multiplexer; with the tracer of 54218f2 they all
 passed in the work tree (``runs/runs.rst``, section 31).
+
+R6 ran on a clone made at 5f6f559 (M2, its synthesis and views built
+there, M2's routed DEF MD5 c5c14954135b and the views equal to the
+committed ones) and fast-forwarded to d5fcdb0, which adds only records,
+documents and W11's row in ``runs/signoff.csv``, before the sign-off
+run. It passed 30 checks, ``record`` among them (23 of 23, W11's figures
+met again), and failed only ``goals`` on the two open items, so release
+1.3.1 is still not signed off. The verdict lines, shortened:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, placement, size, grid, structure, design, frozen,
+         lvs, parasitics, electrical, slack, corners, equiv, crossings,
+         macros, constrained, exceptions, clocks, sdc, rtl, coverage,
+         power, ir, routing, bench, drc, gatesim, mutants, record
+   N/A   antenna, levels, faults
+   FAIL  goals        11 of 13 items passed
+           fail cells_added: 1 (at most 0) [open: tool: ...]
+           fail cells_removed: 1 (at most 0) [open: tool: ...]
+   SIGNOFF FAIL coltsfoot_metal1 (not signed off): 30 passed; failed: goals
+
+``make metal1-signoff`` stops when sign-off fails, so its own checks ran
+after it in the same clone (``make metal1-checks``): R6_CHECKS
 
 2. Spares used and masks
 ========================

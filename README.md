@@ -16,7 +16,9 @@ run R5 passed 29 checks, `frozen`, `lock` and `rebuilt` among them, and
 failed `goals` on two items open in `signoff/pending` with a 'tool:'
 reason (sign-off counts the METAL bit 0 tie swap as one cell added and
 one removed) and `record` for want of a recorded row; the `--record` run
-W11 wrote that row and ended SIGNOFF OPEN on the same two items. Its section below
+W11 wrote that row and ended SIGNOFF OPEN on the same two items, and the
+second release run R6 passed 30 checks, `record` among them, and failed
+only `goals` on those two items. Its section below
 gives the change, the masks it costs and its figures.
 
 Release 1.3 (commit 95ca052) is release 1.2 with a pool of 2,020
@@ -117,7 +119,7 @@ routed with every other net held, so that every start wire stays
 | release | 1.3.1, not signed off |
 | commit | 454bfb8 for R5 and W11, d5fcdb0 for R6 (between them: checks, records and the recorded row; no layout script changed) |
 | layout | M2, the metal stage on P9, rebuilt byte for byte on a clean clone in R5 (routed DEF MD5 c5c14954135b) |
-| verdict | R5, `make metal1-signoff SIGNOFF_ARGS="--release -j 6"` on a clean clone beside the lock: SIGNOFF FAIL, 29 passed (`frozen` 8 of 8, `lock`, `rebuilt` 3 of 3 among them), 3 not applicable; `goals` failed on cells added 1 and removed 1 (open: 'tool:'), `record` had no row yet |
+| verdict | R6, `make metal1-signoff SIGNOFF_ARGS="--release -j 6"` on a clone beside the lock: SIGNOFF FAIL, 30 passed (`frozen` 8 of 8, `lock`, `rebuilt` 3 of 3, `record` 23 of 23 among them), 3 not applicable; `goals` failed on cells added 1 and removed 1 (open: 'tool:'). R5 on a clean clone of 454bfb8: the same, with `record` lacking its row (`runs/release_1_3_1.rst`) |
 | frozen | base layers, ports, pins, pin order, outline, placement and clock tree kept (the flag flip-flop under `except`); 17 nets rerouted (bound 17, `make metal1-bounds`), 0 moved, 0 resized; sign-off counts the tie swap as 1 added and 1 removed (open, see below) |
 | masks changed | M1 to M7 and V1 to V6, 13 of 43 GDS layers; every base layer, V0, V7, M8 and M9 the same (`make metal1-masks`) |
 | spares used | group 30: dff_0, oai21_0, nor2_0, ao22_0, inv_0; group 05: ao22_0. Left: 1,913 of 1,919 logic spares and all 101 tie cells (`make metal1-pool-check`) |
@@ -332,9 +334,9 @@ what the modem top must provide and what it gets.
 
 - Release 1.3.1 is not signed off. Its release run R5 (clean clone of
   454bfb8) failed `goals` on the two open 'tool:' items below and
-  `record`, which needs a recorded row in `runs/signoff.csv` first; a
-  `--record` run and a second release run are given in
-  `runs/release_1_3_1.rst` where they ran. `make signoff` with all five
+  `record`, which needs a recorded row in `runs/signoff.csv` first; the
+  `--record` run W11 wrote it, and the second release run R6 failed only
+  `goals` (`runs/release_1_3_1.rst`). `make signoff` with all five
   configurations has not run at one commit: S1 (95ca052) stands for
   releases 1.0 to 1.3, and R5 for release 1.3.1.
 - Release 1.3.1's `frozen` figures count one cell added and one removed
