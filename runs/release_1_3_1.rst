@@ -77,7 +77,15 @@ met again), and failed only ``goals`` on the two open items, so release
    SIGNOFF FAIL coltsfoot_metal1 (not signed off): 30 passed; failed: goals
 
 ``make metal1-signoff`` stops when sign-off fails, so its own checks ran
-after it in the same clone (``make metal1-checks``): R6_CHECKS
+after it in the same clone (``make metal1-checks``): floorplan and scan
+check (16 chains of 1,043 to 1,045), cells, clocks, scan enable, loops,
+ports, scan shift, four-state reset, clock-gate activity, random starts,
+bump points, wires, the pool check with the used list and its nine fault
+copies, the bench's twelve runs on the metal netlist and its fault copy
+all passed. Its last step, the equivalence fault copy (about 15 minutes),
+was still running when the work stopped and was cut off, so it has no
+result in R6; it ran in the work tree at 2b2e5fe (INCONCLUSIVE, exit 2,
+861 s: not a pass).
 
 2. Spares used and masks
 ========================
