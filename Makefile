@@ -254,7 +254,8 @@ ci-flow: $(PNR_DIR)/6_final.odb
 # design, equivalence of the routed netlist with the RTL, and the
 # release 1.1 ECO on that layout; beside them the 1,536 MHz grade's flow
 # and checks, the release 1.3 ECO on the grade's layout and release
-# 1.3.1's metal stage on release 1.3's layout. Each step
+# 1.3.1's metal stage on release 1.3's layout, the last two side by
+# side. Each step
 # stops the run on a failure, and the summary counts the steps that ran.
 CI_SIGNOFF      := build/signoff/ci
 CI_STEPS        := build/ci_steps
@@ -279,9 +280,19 @@ ci-release:
 	$(call ci_step,equiv,$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_final.v)
 	$(call ci_step,release_1_1,$(MAKE) ci-eco)
 
+# Release 1.3's checks and release 1.3.1's metal stage both start from
+# release 1.3's layout, so once it is built they run side by side.
 ci-levels:
 	$(call ci_step,release_1_2,$(MAKE) g1536-ci-grade)
+	$(MAKE) $(SPARES_PNR_DIR)/6_final.odb $(SPARES_NETLIST)
+	$(MAKE) -j 2 ci-level-spares ci-level-metal1
+
+.PHONY: ci-level-spares ci-level-metal1
+
+ci-level-spares:
 	$(call ci_step,release_1_3,$(MAKE) ci-spares)
+
+ci-level-metal1:
 	$(call ci_step,release_1_3_1,$(MAKE) ci-metal1)
 
 # The patched copies are made first, since both halves read them.

@@ -325,8 +325,16 @@ ci-metal1: $(METAL1_PNR_DIR)/6_final.odb $(METAL1_NETLIST)
 	$(SPARES_FLOORPLAN_CHECK) --placed $(METAL1_PNR_DIR)/6_final.def
 	python3 scripts/flow_gate.py --log $(METAL1_PNR_DIR)/logs/6_final.log --stage 6_final \
 	  --drc $(METAL1_PNR_DIR)/6_final.drc.rpt --pending signoff/pending --name coltsfoot_metal1 --slack-by-signoff
+	$(MAKE) -j 2 ci-metal1-signoff ci-metal1-own
+
+# The two halves of the checks on the stage's layout, side by side.
+.PHONY: ci-metal1-signoff ci-metal1-own
+
+ci-metal1-signoff:
 	$(MAKE) -s metal1-wires
 	signoff run signoff/coltsfoot_metal1.toml --only lock,design,bench,frozen,slack -j 8 --out $(CI_SIGNOFF)/metal1_function
+
+ci-metal1-own:
 	$(MAKE) -s metal1-pool-check
 	$(MAKE) -s metal1-pool-faults
 	$(METAL1_ON_LAYOUT) gate-bench GATE_BENCH_DIR=$(METAL1_DIR)/gate_bench GATE_BENCH_TESTS="evicted revision"
