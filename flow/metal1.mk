@@ -135,15 +135,21 @@ metal1-timing: $(METAL1_PNR_DIR)/6_final.odb flow/metal1_timing.tcl
 # SS file from a run on this layout (its folder parasitics/SS.spef).
 COMPARE_SPEF_SIGNOFF ?= $(CI_SIGNOFF)/metal1_function/parasitics/SS.spef
 COMPARE_ENDPOINTS    := registers.acknowledge_read_data[2]$$_DFFE_PP_/D registers.acknowledge_read_data[0]$$_DFFE_PP_/D
+# The AO332 on response bit 2's path has A2 and A3 on one net: the
+# stage's timer adds a multi-input switching delay (both inputs rising
+# or falling at once), and sign-off's timer does not (runs/runs.rst,
+# section 32).
+COMPARE_ARCS         := _080932_/A2 _080932_/Y _080932_/A3 _080932_/Y
 
 metal1-timer-compare: $(METAL1_PNR_DIR)/6_final.odb flow/timer_compare.tcl
 	@test -f $(COMPARE_SPEF_SIGNOFF) || { echo "metal1-timer-compare: $(COMPARE_SPEF_SIGNOFF) is missing"; exit 1; }
 	@for sdc in constraints/flow_1536.sdc constraints/func_1536.sdc; do \
 	  for spef in $(METAL1_PNR_DIR)/6_final.spef $(COMPARE_SPEF_SIGNOFF); do \
+	    log=$(METAL1_PNR_DIR)/logs/timer_compare_$$(basename $$sdc .sdc)_$$(basename $$spef .spef).log; \
 	    PNR_DIR=$(METAL1_PNR_DIR) SDC_FILE=$$sdc FUNC_SDC=constraints/func_1536.sdc COMPARE_SPEF=$$spef \
-	      COMPARE_ENDPOINTS='$(COMPARE_ENDPOINTS)' $(PNR) flow/timer_compare.tcl \
-	      > $(METAL1_PNR_DIR)/logs/timer_compare.log 2>&1 || { tail -n 20 $(METAL1_PNR_DIR)/logs/timer_compare.log; exit 1; }; \
-	    grep '^timer compare' $(METAL1_PNR_DIR)/logs/timer_compare.log; \
+	      COMPARE_ENDPOINTS='$(COMPARE_ENDPOINTS)' COMPARE_ARCS='$(COMPARE_ARCS)' $(PNR) flow/timer_compare.tcl \
+	      > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    grep '^timer compare' $$log; \
 	  done; \
 	done
 

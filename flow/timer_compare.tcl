@@ -28,3 +28,17 @@ foreach endpoint $::env(COMPARE_ENDPOINTS) {
   puts [format "timer compare: %s setup %.1f ps, arrival %.1f ps, required %.1f ps" $endpoint \
           [get_property $path slack] [get_property $path arrival] [get_property $path required]]
 }
+
+# The full paths to the compared endpoints, in the form of sign-off's
+# setup report, to compare arc by arc, and the delay calculation of each
+# arc in COMPARE_ARCS (pairs of input and output pins).
+foreach endpoint $::env(COMPARE_ENDPOINTS) {
+  report_checks -path_delay max -corner ss -to [get_pins $endpoint] \
+    -fields {input_pin cap slew} -digits 4 -format full_clock_expanded
+}
+if {[info exists ::env(COMPARE_ARCS)]} {
+  foreach {from to} $::env(COMPARE_ARCS) {
+    puts "timer compare: arc $from to $to"
+    report_dcalc -from $from -to $to -corner ss -digits 4
+  }
+}

@@ -339,6 +339,9 @@ what the modem top must provide and what it gets.
   `goals` (`runs/release_1_3_1.rst`). `make signoff` with all five
   configurations has not run at one commit: S1 (95ca052) stands for
   releases 1.0 to 1.3, and R5 for release 1.3.1.
+- CI is over its 30-minute aim: 3,114 s in the emulation of 8f65e2b on
+  a loaded machine, with the metal stage's open router step the longest
+  (see Building and testing).
 - Release 1.3.1's `frozen` figures count one cell added and one removed
   for the METAL bit 0 tie swap, as the trial's did (runs/runs.rst,
   section 28), so its goals of 0 cells added and removed fail although
@@ -346,8 +349,13 @@ what the modem top must provide and what it gets.
   leave out a cell without connections (R4 counted 2,039 cells added for
   2,043 placed, four fewer, as many as the unconnected tie-high cells).
   The items are open in `signoff/pending` with a 'tool:' reason, tried
-  again with sign-off 1.6d in R5; `make metal1-wires` stands in (every
-  component keeps its name, master, place and orientation).
+  again with sign-off 1.6d in R5 and R6. Naming the two tie cells in
+  `frozen.except` does not clear the count: a `--only frozen,goals` run
+  on R6's clone with that copy of the configuration (F1,
+  `runs/runs.rst`, section 32) still counted 1 and 1 and failed
+  `frozen` because the two names match no change. `make metal1-wires`
+  stands in (every component keeps its name, master, place and
+  orientation).
 - Equivalence of release 1.3.1's metal netlist passes only with the spare
   flip-flop named as the RTL register in the checker's copy
   (`tools/equiv_names.py`); without the map the checker ended
@@ -358,9 +366,15 @@ what the modem top must provide and what it gets.
 - The stage's timer reads release 1.3.1 at -7.3 ps setup where sign-off
   reads +1.557 ps. With sign-off's parasitics the stage's timer reads the
   same paths +0.2 and +1.5 ps (`make metal1-timer-compare`): 7.5 ps come
-  from the parasitics; 3.9 ps on response bit 2 between the two timers
-  with the same parasitics are not traced. The gate trusts sign-off's
-  figure.
+  from the parasitics. The other 3.9 ps, on response bit 2 only, are a
+  multi-input switching delay: A2 and A3 of the AO332x1 `_080932_` on
+  that path are one net, and the stage's timer adds 3.62 ps (3.8 ps
+  after the 5% derate) when both switch together, which sign-off's timer
+  does not model (`runs/runs.rst`, section 32). The gate trusts
+  sign-off's figure; with that delay added, sign-off's +4.1 ps on bit 2
+  would be +0.3 ps, and the stage's timer with sign-off's parasitics
+  reads the worst setup at SS +0.25 ps and hold at FF +8.16 ps (sign-off:
+  +10.628 ps), so both timers meet the limits.
 - The scan tracers accept a plain flip-flop whose D reduces, with
   `scan_en` high, to exactly one chain net over a small table of cell
   functions; cells outside the table stay unknown and pass only where a
@@ -512,17 +526,27 @@ the used list and its fault copies, the `evicted` and `revision` bench
 runs on the metal netlist and on a fault copy that must fail, and
 equivalence of the metal netlist with its patched RTL. Releases 1.0 and
 1.1 run in one half of `make -j 2`, releases 1.2, 1.3 and 1.3.1 in the
-other, and the last line counts the steps that ran. On a clean clone
-of 2b2e5fe with an empty HOME it ended "13 steps passed" in 2,956 s
-(49 min), over the 30-minute aim, while a whole sign-off run and a
-layout build ran beside it; on c76a1f9, beside a whole sign-off run, in
-2,776 s (46 min). The half with releases 1.2 to 1.3.1 set the
-time: release 1.2 took 8 min, release 1.3 13 min and release 1.3.1
-28 min, of which the open router's step of the metal stage took 18 min
-(11 min on a quiet machine), the partial sign-off run 5 min, and the
-pool, bench and equivalence steps 2 min; the other half ended after
-32 min. The metal stage needs release 1.3's layout, so it cannot start
-earlier in that half.
+other. In that half, once release 1.3's layout is built, release 1.3's
+checks and release 1.3.1's metal stage run side by side, and the metal
+stage's checks run in two halves side by side (the partial sign-off run
+beside the pool, bench and equivalence steps). The last line counts the
+steps that ran.
+
+CI is over its 30-minute aim. On a clean clone of 8f65e2b with an empty
+HOME it ended "13 steps passed" in 3,114 s (52 min), on a machine that
+two layout builds and two sign-off runs loaded to 20 to 30 runnable
+threads on 15 cores (`runs/runs.rst`, section 32). In that run release
+1.2 took 9 min and release 1.3's stage 9 min; then release 1.3's checks
+(16 min) and release 1.3.1's metal stage (26 min) ran side by side, and
+the metal stage's checks took 5 min; the other half ended after 45 min.
+The open router's step of the metal stage set the time: 25.5 min there,
+13.6 min on the quieter machine of the c76a1f9 run, because its detailed
+routing runs to its iteration limit with 5 violations left, which the
+repair pass then clears. Earlier emulations, with the three releases of
+that half one after another: 2,956 s (2b2e5fe) and 2,776 s (c76a1f9),
+each beside a whole sign-off run. On a quiet machine the half would take
+about 9 + 7 + 14 + 5 = 35 min: that figure adds up step times of
+different runs, and no quiet run of 8f65e2b was made.
 
 Other targets:
 
