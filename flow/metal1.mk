@@ -146,7 +146,8 @@ metal1-timer-compare: $(METAL1_PNR_DIR)/6_final.odb flow/timer_compare.tcl
 	@for sdc in constraints/flow_1536.sdc constraints/func_1536.sdc; do \
 	  for spef in $(METAL1_PNR_DIR)/6_final.spef $(COMPARE_SPEF_SIGNOFF); do \
 	    log=$(METAL1_PNR_DIR)/logs/timer_compare_$$(basename $$sdc .sdc)_$$(basename $$spef .spef).log; \
-	    PNR_DIR=$(METAL1_PNR_DIR) SDC_FILE=$$sdc FUNC_SDC=constraints/func_1536.sdc COMPARE_SPEF=$$spef \
+	    ff=$$(dirname $$spef)/FF.spef; test -f $$ff || ff=; \
+	    PNR_DIR=$(METAL1_PNR_DIR) SDC_FILE=$$sdc FUNC_SDC=constraints/func_1536.sdc COMPARE_SPEF=$$spef COMPARE_SPEF_FF=$$ff \
 	      COMPARE_ENDPOINTS='$(COMPARE_ENDPOINTS)' COMPARE_ARCS='$(COMPARE_ARCS)' $(PNR) flow/timer_compare.tcl \
 	      > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	    grep '^timer compare' $$log; \

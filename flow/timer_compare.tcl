@@ -23,6 +23,19 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1] 
 }
 puts [format "timer compare: worst setup at SS %.1f ps to %s" \
         [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+# With COMPARE_SPEF_FF, sign-off's FF file beside its SS file, the worst
+# hold at FF as well.
+if {[info exists ::env(COMPARE_SPEF_FF)] && $::env(COMPARE_SPEF_FF) ne ""} {
+  read_spef -corner ff $::env(COMPARE_SPEF_FF)
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  puts [format "timer compare: worst hold at FF %.2f ps to %s" \
+          [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+}
 foreach endpoint $::env(COMPARE_ENDPOINTS) {
   set path [lindex [find_timing_paths -path_delay max -corner ss -to [get_pins $endpoint]] 0]
   puts [format "timer compare: %s setup %.1f ps, arrival %.1f ps, required %.1f ps" $endpoint \
