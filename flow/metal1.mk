@@ -218,7 +218,7 @@ METAL1_USED_EXPR := ^($(shell grep -v '^\#' $(METAL1_USED) 2>/dev/null | grep . 
 
 metal1-pool-check: $(METAL1_PNR_DIR)/6_final.odb
 	python3 scripts/spare_pool_check.py --def $(METAL1_PNR_DIR)/6_final.def --plan $(SPARES_PNR_DIR)/spare_plan.csv \
-	  --used $(METAL1_USED) --out-dir $(METAL1_DIR)/pool_check > $(METAL1_PNR_DIR)/logs/spare_pool_check.log 2>&1 \
+	  --used $(METAL1_USED) --base $(METAL1_START).def --out-dir $(METAL1_DIR)/pool_check > $(METAL1_PNR_DIR)/logs/spare_pool_check.log 2>&1 \
 	  || { tail -n 30 $(METAL1_PNR_DIR)/logs/spare_pool_check.log; exit 1; }
 	tail -n 1 $(METAL1_PNR_DIR)/logs/spare_pool_check.log
 
@@ -226,7 +226,7 @@ metal1-pool-check: $(METAL1_PNR_DIR)/6_final.odb
 # must fail it, and the unchanged layout with its list must pass.
 metal1-pool-faults: $(METAL1_PNR_DIR)/6_final.odb
 	python3 scripts/spare_pool_faults.py --def $(METAL1_PNR_DIR)/6_final.def --plan $(SPARES_PNR_DIR)/spare_plan.csv \
-	  --used $(METAL1_USED) --out-dir $(METAL1_DIR)/pool_faults > $(METAL1_PNR_DIR)/logs/spare_pool_faults.log 2>&1 \
+	  --used $(METAL1_USED) --base $(METAL1_START).def --out-dir $(METAL1_DIR)/pool_faults > $(METAL1_PNR_DIR)/logs/spare_pool_faults.log 2>&1 \
 	  || { cat $(METAL1_PNR_DIR)/logs/spare_pool_faults.log; exit 1; }
 	cat $(METAL1_PNR_DIR)/logs/spare_pool_faults.log
 

@@ -458,6 +458,40 @@ def used_pins(layout, name, kind, master, inputs, outputs, tie_net, owner_of, us
     used_rows[name] = (group, kind, master, signals, driven)
 
 
+def compare_base(path, layout, faults):
+    """Every spare cell keeps its master, place and orientation from the
+    base layout, and the pool neither gains nor loses a cell."""
+    title("Against the base layout")
+    if not os.path.isfile(path):
+        faults.add("input", "base DEF %s not found" % path)
+        return
+    base = Layout(path, faults)
+    if base.units is None or not base.components:
+        faults.add("parse", "no components read from the base %s" % path)
+        return
+    if base.units != layout.units:
+        faults.add("base", "the base has %g units per um, the layout %g" % (base.units, layout.units))
+        return
+    spares = sorted(name for name in base.components if name.startswith("spare_"))
+    current = sorted(name for name in layout.components if name.startswith("spare_"))
+    same = 0
+    for name in sorted(set(current) - set(spares)):
+        faults.add("base", "%s is not in the base layout" % name)
+    for name in spares:
+        if name not in layout.components:
+            faults.add("base", "%s of the base layout is missing" % name)
+            continue
+        (master, place), (base_master, base_place) = layout.components[name], base.components[name]
+        if master != base_master:
+            faults.add("base", "%s is %s, %s in the base" % (name, master, base_master))
+        elif place != base_place:
+            faults.add("base", "%s is at %s, at %s in the base" % (name, place, base_place))
+        else:
+            same += 1
+    print("base        %s  (%d spare cells, %d in the layout, %d with the same master and place)"
+          % (path, len(spares), len(current), same))
+
+
 def check(arguments, faults):
     platform = arguments.platform
     lef_dir = arguments.lef_dir or (os.path.join(platform, "lef") if platform else None)
@@ -530,6 +564,10 @@ def check(arguments, faults):
             else:
                 used[name] = spares[name]
         print("used        %s  (%d names, %d spares used)" % (arguments.used, len(listed), len(used)))
+
+    # Places against the release that the pool was laid out in
+    if arguments.base is not None:
+        compare_base(arguments.base, layout, faults)
 
     # Group positions and composition
     title("Groups")
@@ -775,6 +813,8 @@ def main():
                         help="largest distance in um from a standard cell to a group")
     parser.add_argument("--out-dir", help="folder for the distance and group tables")
     parser.add_argument("--used", help="spares used by a metal revision, one name a line")
+    parser.add_argument("--base", help="routed DEF of the release that laid the pool out; every spare "
+                        "must keep its master and place from it")
     arguments = parser.parse_args()
 
     faults = Faults()

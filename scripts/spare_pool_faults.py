@@ -20,6 +20,10 @@ and on every copy above, and these faults are added:
   used_open     one listed cell's output taken off its net
   used_clock    one listed cell's data input moved onto a clock net
 
+With --base as well, the check compares every spare's place with that
+layout, and this fault is added:
+  used_moved    one listed cell moved by one site (54 database units)
+
 Exit status 0 when the control passes and every fault is caught.
 """
 
@@ -226,6 +230,21 @@ def used_copies(parts, used, group, cell, used_cell, clock_prefix):
     yield "used_clock", "clock", components, clocked, used
 
 
+def moved_copy(parts, used):
+    """The first listed cell moved by one site along x."""
+    components = list(parts["components"])
+    names = [statement_name(s) for s in components]
+    if not used or used[0] not in names:
+        raise SystemExit("spare_pool_faults: no listed cell in the layout to move")
+    index = names.index(used[0])
+    place = re.compile(r"(\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))")
+    if not place.search(components[index]):
+        raise SystemExit("spare_pool_faults: %s has no place to move" % used[0])
+    components[index] = place.sub(lambda m: m.group(1) + str(int(m.group(2)) + 54) + m.group(3),
+                                  components[index], count=1)
+    return "used_moved", "base", components, parts["nets"], used
+
+
 def write_used(path, fault, names):
     with open(path, "w") as handle:
         handle.write("# Used spares for the %s fault\n" % fault)
@@ -249,9 +268,11 @@ def main():
     parser.add_argument("--lef-dir", help="passed to the check")
     parser.add_argument("--used", help="spares used by a metal revision, passed to the check")
     parser.add_argument("--used-cell", help="listed spare whose output is opened (default the first listed)")
+    parser.add_argument("--base", help="base layout, passed to the check")
     arguments = parser.parse_args()
 
     extra = ["--lef-dir", arguments.lef_dir] if arguments.lef_dir else []
+    extra += ["--base", arguments.base] if arguments.base else []
     used = read_used(arguments.used) if arguments.used else None
     with_list = extra + (["--used", arguments.used] if arguments.used else [])
     os.makedirs(arguments.out_dir, exist_ok=True)
@@ -271,6 +292,8 @@ def main():
     if used is not None:
         cases += list(used_copies(parts, used, arguments.group, arguments.cell, arguments.used_cell,
                                   arguments.clock_prefix))
+        if arguments.base:
+            cases.append(moved_copy(parts, used))
     for fault, category, components, nets, names in cases:
         layout = arguments.layout
         if components is not None:

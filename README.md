@@ -380,8 +380,10 @@ what the modem top must provide and what it gets.
   functions; cells outside the table stay unknown and pass only where a
   constant masks them, correlated inputs are refused, and only the
   freed-hold-term fault was tried.
-- The pool check does not compare a used cell's place with release 1.3;
-  `frozen` does.
+- The pool check compares every spare's master, place and orientation
+  with release 1.3's layout (`--base`, `runs/runs.rst`, section 32); only
+  a move was tried as a fault copy (one used cell moved by one site), a
+  changed master or orientation only through the code path.
 - The flag of release 1.3.1 clears one cycle after the summary that
   samples it is written (at `occasion_done`, which the register file's
   gate holds). This equals a clear at the write only because no
