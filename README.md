@@ -337,8 +337,11 @@ what the modem top must provide and what it gets.
   `record`, which needs a recorded row in `runs/signoff.csv` first; the
   `--record` run W11 wrote it, and the second release run R6 failed only
   `goals` (`runs/release_1_3_1.rst`). `make signoff` with all five
-  configurations has not run at one commit: S1 (95ca052) stands for
-  releases 1.0 to 1.3, and R5 for release 1.3.1.
+  configurations has not run in one make: S2 ran its parts for releases
+  1.0 to 1.3 at 6d6a932, each SIGNOFF PASS with its own checks passing
+  (`runs/runs.rst`, section 32); release 1.3.1's part did not run at
+  6d6a932, and R6 (d5fcdb0, which differs from 6d6a932 in records and
+  notes only) stands for it.
 - CI is over its 30-minute aim: 3,114 s in the emulation of 8f65e2b on
   a loaded machine, with the metal stage's open router step the longest
   (see Building and testing).
@@ -450,7 +453,10 @@ what the modem top must provide and what it gets.
   clone of the release 1.3 commit 95ca052 without `--release` (R4 was
   release 1.3's `--release` run; releases 1.0 to 1.2 have their own
   release runs at their commits). Its own checks of release 1.3 predate
-  the pool fault copies (`runs/runs.rst`, section 29).
+  the pool fault copies (`runs/runs.rst`, section 29). S2 ran the same
+  four parts again at 6d6a932, one after another in two clean clones
+  and not in one make, also without `--release`; the pool check's
+  `--base` came after 6d6a932 and ran in the work tree only.
 
 - Mutant survivors 3, 4, 91 and 103 change nothing at the ports.
   Survivors 4 and 91 hold a clock gate open and fail the clock-gate
