@@ -16,8 +16,9 @@ written from it alone must be able to predict every output beat and every
 register value.
 
 The instance parameter ``LANES`` sets the number of correlation lanes
-(accepted range 6 to 15, built at 15). Only the ID register and the cycle
-counts below depend on it.
+(6, 8 and 10 to 15 elaborate, 7 and 9 stop elaboration; built at 15).
+Only the ID register, the profile map and the cycle counts below depend
+on it.
 
 1. Ports
 ========
@@ -32,7 +33,8 @@ asynchronously and released synchronously inside the block.
 ============== ===== ====== ================================================
 port           dir   clock  function
 ============== ===== ====== ================================================
-clk            in    --     core clock, 1,474.56 MHz
+clk            in    --     core clock, 1,536 MHz from release 1.2,
+                            1,474.56 MHz in releases 1.0 and 1.1
 rst_n          in    --     core reset, active low
 tone_tdata     in    clk    32 bits, one tone ``{Q[15:0], I[15:0]}``
 tone_tvalid    in    clk    AXI4-Stream valid
@@ -82,7 +84,10 @@ discarded.
 ``tone_tready`` is high while ENABLE is 1 and one of the two tone buffer
 halves is free, and while a symbol is being discarded. It is low during
 ``rst_n`` and while ENABLE is 0, except while the rest of a partly received
-symbol is being discarded (section 4.3).
+symbol is being discarded (section 4.3). A symbol goes into half 0 when
+both halves are free. When an occasion frees a half, ``tone_tready``
+(with ENABLE 1) rises no later than the first cycle in which that
+occasion's summary beat is valid at the port.
 
 1.3 Report stream
 -----------------
@@ -121,7 +126,8 @@ bits      field     meaning
 63        SUMMARY   1
 62        RESET     1 on the beat that follows a ``rst_n`` reset
 61        FRAMING   1 when a framing error was counted since the
-                    previous summary beat
+                    previous summary beat was written into the report
+                    buffer
 60        EVICTED   from release 1.3.1: 1 when at least one hit of the
                     occasion that the beat closes replaced a table
                     entry (case 3 of section 2.8); 0 otherwise and on
@@ -133,14 +139,14 @@ bits      field     meaning
 15:0      DROPS     dropped hits of the occasion
 ========= ========= ===================================================
 
-EVICTED (release 1.3.1) is taken when the summary beat is written into
-the block's report buffer, not when the port hands it over. Several beats
-can wait in the buffer while ``report_tready`` is low, and the next
-occasion can search meanwhile: a replacement made then belongs to the next
-summary beat. An ``rst_n`` reset clears the flag, so the first summary
-after it counts only replacements made after the reset. The EVICT bit of
-IRQ_STATUS (section 3.6) is unchanged: it stays sticky over occasions
-until software clears it.
+FRAMING and EVICTED are taken when the summary beat is written into the
+block's report buffer, not when the port hands it over. Several beats can
+wait in the buffer while ``report_tready`` is low, and the next occasion
+can search meanwhile: a framing error counted or a replacement made then
+belongs to the next summary beat. An ``rst_n`` reset clears the eviction
+flag, so the first summary after it counts only replacements made after
+the reset. The EVICT bit of IRQ_STATUS (section 3.6) is unchanged: it
+stays sticky over occasions until software clears it.
 
 2. Search
 =========
@@ -293,8 +299,12 @@ occasion. FILTERED in the hit beat is the float code of the new ``y``
 At the end of each occasion, after its last hit and before its summary
 beat, every valid entry whose comb offset was searched in the occasion and
 that had no hit in it has its age raised by one (saturating at 15). If
-AGE_LIMIT is not 0 and the age reaches AGE_LIMIT, the entry is freed.
-Entries of comb offsets that were not searched keep their age.
+AGE_LIMIT is not 0 and the raised age is at least AGE_LIMIT, the entry is
+freed. No other entry is freed. Entries of comb offsets that were not
+searched keep their age. Entries of a comb offset that is no longer
+searched stay until ``rst_n``, until a hit replaces them (case 3), or,
+with AGE_LIMIT not 0, until aging frees them, at the latest once that comb
+offset has been searched in AGE_LIMIT occasions without a hit to them.
 
 3. Registers
 ============
@@ -305,7 +315,8 @@ Entries of comb offsets that were not searched keep their age.
 Registers are 32 bits wide at word addresses. A read of a reserved bit
 returns 0 and a write to it is ignored. A write to a read-only register is
 ignored and completes without error. An access to an address that the map
-does not list completes with PSLVERR, and a read of it returns 0.
+does not list completes with PSLVERR, and a read of it returns 0. An
+address with ``paddr[1:0]`` not 0 is not mapped.
 
 Every register lives in the ``clk`` domain except IRQ_ENABLE. An access to
 any other register is carried into ``clk`` and back by a handshake, so it
@@ -315,9 +326,10 @@ register in the ``clk`` domain completes with PSLVERR, without waiting, and
 a read of it returns 0. IRQ_ENABLE can always be accessed.
 
 The bridge leaves its own reset two ``pclk`` cycles after ``presetn`` is
-released. An access whose setup phase falls in the first of those cycles
-is decided in its access phase instead and takes one wait state. Every
-later access follows the rules above.
+released. An access whose setup phase ends at the first ``pclk`` edge at
+which ``presetn`` is high takes up to two more wait states than given
+above, and one whose setup phase ends at the next edge up to one more.
+Every later access follows the rules above.
 
 3.2 Register map
 ----------------
@@ -405,12 +417,14 @@ of every group that a search reads must be written first.
 
 PROFILE holds the codes of the most recent passes, read only while no
 occasion is active (otherwise as in section 3.4). Row ``r = 120*f + d``
-holds bin ``d`` of the pass whose running number in its occasion has
-parity ``f``. Macro ``q`` holds lanes ``4q`` to ``4q + 3``, and lane ``l``
-of pass ``p`` searched group ``p*LANES + l``. Word ``h = 0`` returns the
-codes of lanes ``4q`` ([15:0]) and ``4q + 1`` ([31:16]), and ``h = 1`` those
-of lanes ``4q + 2`` and ``4q + 3``. Rows 240 to 255 and lane codes above
-``LANES - 1`` are unknown.
+holds bin ``d`` of the pass whose running number in its occasion, counted
+from 0, has parity ``f``. Macro ``q`` holds lanes ``4q`` to ``4q + 3``, and
+lane ``l`` of pass ``p`` searched group ``p*LANES + l``. Word ``h = 0``
+returns the codes of lanes ``4q`` ([15:0]) and ``4q + 1`` ([31:16]), and
+``h = 1`` those of lanes ``4q + 2`` and ``4q + 3``. Rows 240 to 255, lane
+codes above ``LANES - 1`` and the codes of a lane whose group
+``p*LANES + l`` is 30 or more are unknown. A write is ignored, with
+PSLVERR while BUSY is 1 and without error otherwise.
 
 3.6 Interrupts
 --------------
@@ -427,7 +441,13 @@ clears a bit, and an event in the same ``clk`` cycle as the clear wins.
 the synchronized IRQ_STATUS bits that IRQ_ENABLE selects. It rises within
 4 ``pclk`` cycles of the event, and falls within 4 ``pclk`` cycles after
 the clearing write completes. A read of IRQ_STATUS returns the ``clk``
-domain's value.
+domain's value. The RESET beat sets no IRQ_STATUS bit.
+
+DONE and DROP are set, OCCASIONS counts, and BUSY and the half's FULL bit
+fall no later than the first cycle in which the beat that reports the
+event is valid at the port. FRAMING is set and FRAMING_ERRORS counts at
+the first ``clk`` edge after the transfer of the beat that shows the
+framing error.
 
 3.7 Revision
 ------------
@@ -532,6 +552,9 @@ between bins or passes). The detection of a pass runs while the next pass
 correlates. An occasion of ``n`` comb offsets takes at most
 ``n * P * 14,400 + 900`` cycles from its first correlation cycle to its
 summary beat when tones wait and the report stream is always ready.
+With ENABLE 1 and the report stream always ready, the summary beat follows
+the later of the transfer of the symbol's last beat and the previous
+summary beat by at most ``n * P * 14,400 + 900`` cycles.
 
 5. Test
 =======

@@ -797,3 +797,121 @@ The metal-only trial (``make spares-trial``) moves METAL bit 0 to its
 tie-high cell on a copy of the routed layout in ``build/trial`` and runs
 ``frozen`` with ``base_layers`` kept, ``routing``, ``drc`` and ``lvs`` of
 ``signoff/coltsfoot_trial.toml``. It is not a release.
+
+13. Release 1.3.1, eviction flag in metal
+=========================================
+
+Release 1.3.1 is metal revision 1 of base release 1.3. It adds EVICTED,
+bit 60 of the summary beat (interface specification, section 1.3), and
+sets METAL to 1, so that REVISION reads 0x0000_1301 (interface
+specification, section 3.7). The change is made by the rules of section
+12.2: every base layer, cell and place is release 1.3's, six spare cells
+of the pool and METAL bit 0's tie-high cell are reconnected, and the new
+wiring lies on M1 to M7. Ports, function otherwise, clocks, modes, limits,
+period and abstract are release 1.3's.
+
+13.1 Flag and clock gate
+------------------------
+
+The register file holds the flag. Every replacement (case 3 of the
+interface specification, section 2.8; ``b_valid`` and ``b_replace`` of
+stage B of the aggressor table) sets it, the core reset clears it, and
+``occasion_done`` clears it in the cycle after the summary beat is written
+into the report buffer, a replacement in that cycle winning. The next
+occasion starts only after ``occasion_done``, so none of its hits reaches
+the table before the clear. An RTL assertion, on in every bench run,
+checks that no replacement falls in the write cycle or the clearing cycle.
+
+The flag sits behind the register file's clock gate
+(``registers.registers_gate``), whose enable holds the replacement,
+``occasion_done`` and the reset, so the gate is open at every set, clear
+and reset of the flag. The RTL patch uses the same gate, so that
+equivalence compares like with like, and a second RTL assertion, on in
+every bench run, checks that the gate is open whenever the flag's set,
+clear or reset term is true. The metal stage's query evaluates the
+gate's enable in release 1.3's netlist and stops unless it is 1 at each
+of the three.
+
+The sweep takes the flag into bit 60 of the summary beat, so the bit is
+sampled when the summary beat is written into the report buffer, as
+FRAMING is. Hit beats drive bit 60 as ENTRY bit 2, so the bit's
+write-data driver and its 32 storage flip-flops exist in release 1.3's
+layout.
+
+13.2 Method
+-----------
+
+``eco/metal1_rtl.patch``, ``eco/metal1_model.patch`` and
+``eco/metal1_tb.patch`` are applied by ``make metal1-source`` to a copy of
+release 1.3's patched source. ``make metal1-synth`` synthesizes the copy
+at 651.042 ps as the reference of the equivalence checks; the layout is
+never built from that netlist.
+
+``scripts/metal1_find.py`` finds every cell and net by query on release
+1.3's routed netlist and DEF and stops on a mismatch: the driver or the
+storage of bit 60 missing, a spare already connected, a leaf that does not
+come from the register file's gate. ``flow/metal1_stage.tcl`` (``make
+metal1-stage``) checks each item again on a copy of P9 and reconnects as
+follows.
+
+============================ ==================================================
+step                         action
+============================ ==================================================
+flag flip-flop               the ``DFFHQNx1`` of spare group 30, on the leaf of
+                             the register file's gate nearest to it, which
+                             reaches the gate through the tree's buffers and
+                             inverters only
+next state                   an OAI21 of the flip-flop's QN, ``occasion_done``
+                             and the inverted replacement gives replacement
+                             OR (flag AND NOT ``occasion_done``)
+reset and scan multiplexer   a NOR2 of the core reset and ``scan_en`` gives
+                             the hold term, and an AO22 feeds D with the next
+                             state AND the hold term OR the chain's old end
+                             AND ``scan_en``
+flag output                  an INV on QN gives the flag at its true polarity
+join at bit 60               the write-data driver of bit 60 drives only the
+                             AO22 of spare group 05, the group nearest the
+                             centre of the write data's loads, which drives
+                             the old bit 60 net with the old data OR
+                             (summary select AND flag)
+scan                         chain 1, the nearest chain that ends on a ``clk``
+                             flip-flop (none that ends under the register
+                             file's gate lies within 40 um), ends on the flag:
+                             the scan multiplexer takes the chain's old end,
+                             and the chain's ``scan_out`` gate takes the flag
+                             through the INV, so ``scan_out[1]`` keeps its
+                             polarity and chain 1 grows to 1,045 flip-flops
+METAL bit 0                  its net moves from its tie-low cell to the
+                             tie-high cell beside it, and the tie-low cell is
+                             left open
+nets                         every net whose set of pins changed (17) loses its
+                             wiring and is routed with every other net held,
+                             as in section 12.1, and spliced into the patched
+                             DEF
+============================ ==================================================
+
+``make metal1-timing`` times the new paths in both modes, the shift hold
+at FF on the new scan input and the leaf's other sinks before the
+sign-off run.
+
+13.3 Checks
+-----------
+
+``signoff/coltsfoot_metal1.toml`` includes the grade's locked limits and
+``signoff/coltsfoot_metal1.goals.toml``, which ``make metal1-bounds``
+writes: no cell added, removed, moved or resized, and the rerouted nets
+bounded by every net whose set of pins changes, removed connections
+included. Its ``[frozen]`` start is release 1.3's routed DEF, and its
+``keep`` holds ``base_layers``, ports, pins, pin order, outline, placement
+and the clock tree, with the flag flip-flop as the one exception, since it
+is a new sink on the tree. Sign-off counts METAL bit 0's tie swap as one
+cell added and one removed (README, open items).
+
+The project's own checks on the layout add the wire comparison with P9
+(``make metal1-wires``: every start net keeps its wiring), the pool check
+against release 1.3's layout with the used spares named (``make
+metal1-pool-check``), the bench on the metal netlist (``make
+metal1-gate-bench``), equivalence of the metal netlist with the patched
+RTL, the spare flip-flop named as the RTL register (``make
+metal1-equiv``), and the GDS layers that differ from release 1.3's
+(``make metal1-masks``).
